@@ -1,0 +1,107 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and got only the
+requirements and the plan. Each finding below came with a failing case worked through the plan, and the
+plan was then fixed. The last column names the testbench run or the flow step that covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 35 8 26 23
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Reference-count forwarding compared whole handles. Handles 0x010 and 0x011 share word 1, and their
+       copy-done events one cycle apart made the second read fall on the edge that writes the word, so
+       its count and ``rel_valid`` went X.
+     - high
+     - Forward by word address (``handle[11:4]``) and keep the whole written word.
+     - ``refcount_forward`` (h and h+1, h and h+16, a pair on macro 1, with the memory model returning X
+       on a collision), and the pipeline model in the specification, section Protocol model check
+   * - R2
+     - With 8-port multicast and MACs draining at 50 Gb/s, credits came back in different cycles. Each
+       pick found one sibling with a credit, and every cell was read 8 times.
+     - high
+     - Started siblings at one cell stay in step for at most ``SHARE_WAIT`` cycles (64 after reset).
+       Unstarted siblings are never waited for.
+     - ``multicast``, ``multicast_reads_per_kcell`` at most 140 against an ideal 125
+   * - R3
+     - In ``pfc``, one paused class blocked every class of its port through the start order. About 32
+       descriptors later every context was held, and the slice stopped for the whole pause, up to
+       786,000 cycles.
+     - high
+     - The start order skips paused classes, and the base order is unchanged. Intake stops only with no
+       free context. The queue manager's bound on a paused class is in the integration notes.
+     - ``pause`` run of the ``pfc`` bench, with 0xFFFF quanta on one port and class, lossy traffic on
+       that port and unicast on the others, each port's rate checked
+   * - R4
+     - Credit counters cleared at core reset could only be refilled by a credit return, and returns are
+       dropped while the internal reset lasts. A return in the first cycle after ``rst_n`` rose was lost
+       and the port kept 0 credits.
+     - high
+     - Counters reset to 32, the ring depth. The MAC side, reset with the slice, returns credits only
+       for cells it has received.
+     - ``core_reset``, in mid-traffic, with credits returned as soon as cells arrive after the reset
+   * - R5
+     - The pick loop reached credit counters in the east third over about 280 um of wire (130 to 240 ps)
+       and the free list in the middle band, inside one cycle.
+     - high
+     - Credit counters and the free-entry count sit in the scheduler. The east edge keeps the input
+       register and decode and sends registered increments.
+     - placed timing of the pick loop at the slow corner, and the floorplan check of the counters'
+       region
+   * - R6
+     - Empty-mask and copy-done releases could both push the valid-only release queue in one cycle, two
+       pushes against one pop for as long as both kinds arrive.
+     - medium
+     - An empty-mask descriptor waits in any cycle with a copy-done release or a full queue. The queue
+       has four entries.
+     - ``empty_mask``, a burst of one-cell unicast followed by back-to-back empty masks, each handle
+       released once
+   * - R7
+     - The group table has no write mask and a word holds four groups. A legal AHB byte write to one
+       group wrote the other three with undriven lanes.
+     - medium
+     - The group table takes 32-bit accesses only, and other sizes end with ERROR.
+     - ``group_access``, a byte write to group 5 ending with ERROR and groups 4 to 7 unchanged and still
+       expanding correctly
+   * - R8
+     - The first AHB transfer after ``hresetn`` rose was lost. The slave's synchronized reset lasted two
+       more cycles while ``hreadyout`` showed OKAY.
+     - medium
+     - The slave uses ``hresetn`` directly, as the AHB system deasserts it synchronously, and it is
+       timed as an AHB input.
+     - ``fabric_reset``, a write in the first ``hclk`` cycle after ``hresetn`` rises, then a read back
+   * - R9
+     - IR drop fed over the full length of the M9 pins read under 1% and could not fail, although the
+       macros alone draw 42 mW.
+     - medium
+     - The 2% covers bump to cell. Feed points are the VDD and VSS bumps, each net on a 40 um grid,
+       offset by 20 um.
+     - sign-off ir check with the bumps as ``power.sources``
+   * - R10
+     - With macros counted, 46% for the base and 50% after an 8% logic drop cannot both hold in one
+       outline (46% gives 48.6%).
+     - medium
+     - Utilization is standard-cell area over the core less the macros. The first estimate becomes
+       about 189 x 95 um.
+     - utilization script on both revisions' placed databases, against 46% and 50%
+   * - R11
+     - Raising ``CONTEXTS`` toward 48 to reach a cell count adds about 4,000 cells and lengthens the pick
+       loop without adding throughput.
+     - medium
+     - No change. The context count is the sizing parameter that the requirements name, and more
+       contexts hold more copies in flight, which paused classes need. The value must meet setup at the
+       slow corner in the pick loop.
+     - first-synthesis run record, with ``logic_cells`` and the pick loop's slow-corner slack at the
+       chosen value
+   * - R12
+     - The plan put the macros' pins on a short edge. The LEF has them along the 33.6 um edge at x = 0.
+     - low
+     - Wording fixed. The face-to-face pairs already assumed the long edge.
+     - floorplan check of macro orientation and pin-edge direction

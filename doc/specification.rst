@@ -1,0 +1,605 @@
+========================
+Conway-EGR specification
+========================
+
+Conway-EGR (``egr``) is the multicast egress read and reorder engine of one slice of a 12.8 Tb/s switch. A
+slice serves eight 50GbE ports. The block takes packet descriptors from the queue manager, expands each
+into one copy for every destination port of its group, reads the packet's 64-byte cells from the packet
+buffer with tagged requests, restores the order of the returned cells for each port and sends them to the
+MAC side. When the last local copy of a packet has left, its handle goes back to the buffer manager.
+
+The sustained rate is one cell read and one cell out per core cycle. That is 512 bits at 1.172 GHz, or
+600 Gb/s, a speedup of 1.5 over the 400 Gb/s of the eight ports. The block is one flat level in ASAP7
+with 11 SRAM macros, and it has two revisions in one outline with identical pins. These are ``base`` and
+``pfc``, which adds priority flow control. Ports and registers are specified in *Conway-EGR interface*, and
+the duties of the neighboring blocks in *Conway-EGR integration notes*.
+
+Data flow
+=========
+
+A descriptor carries a packet handle, the packet's length in cells (1 to 255), a group and a class. The
+group table maps the group to an 8-bit port mask, and the copy allocator opens one read context for each
+set bit of the mask. The scheduler picks one context a cycle and issues a read of that context's next
+cell. Other contexts of the same packet that stand at the same cell are served by the same read, and the
+returned cell is written once into the reorder store. The entry index is pushed into the ring of every
+port that shares the read. A port sends the cell at its ring head once that cell has returned, and the
+entry is freed after the last port sharing it has sent it. When the end cell of a copy leaves, the
+handle's reference count is decremented, and the handle is released when no copy is left.
+
+Two resources bound the traffic in flight. Every port has 32 credits, the depth of its ring, and a read
+takes one credit from each port that shares it. The MAC side returns credits as it takes cells. The
+reorder store has 128 entries, and every read in flight holds one, so at most 128 reads are outstanding at
+the packet buffer.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Unit (module)
+     - Function
+   * - descriptor intake (``egr_dsc_in``)
+     - Two-entry skid buffer with a registered ``dsc_ready``, field decode, ``ncells`` = 0 check. It holds
+       while the group table port is taken by a register access.
+   * - group table (``egr_group_table``)
+     - 256 x 32 single-port SRAM with four 8-bit port masks a word, one lookup a cycle. A register access
+       takes the macro port for one cycle.
+   * - copy allocator (``egr_copy_alloc``)
+     - Opens one copy a cycle, lowest port first, into the lowest-numbered free context. Pushes the handle
+       of an empty mask straight into the release queue.
+   * - scheduler (``egr_sched``)
+     - ``CONTEXTS`` read contexts, the one-cycle pick with share set and lockstep, per-port credit
+       counters, the free-entry count and free list, read requests.
+   * - reorder store (``egr_reorder``)
+     - Eight 128 x 64 two-clock 1R1W SRAMs holding 128 cells, one 64-bit slice per macro at one address.
+       Outstanding and filled flags, share counts and entry state.
+   * - port rings and output (``egr_port_out``, ``egr_port_ring``)
+     - Eight rings of 32 entry indices, the 8-way output pick, read data and output registers, copy-done
+       events.
+   * - credit return (``egr_credit``)
+     - Input register and code decode at the east edge. Sends registered per-port increments to the
+       scheduler.
+   * - reference count (``egr_refcount``)
+     - Two 128 x 64 1R1W SRAMs with write mask holding 4,096 counts of 4 bits. One-cycle
+       read-modify-write with word forwarding, memory clear after reset, four-entry release queue.
+   * - registers (``egr_regs``) and AHB slave (``egr_ahb``)
+     - Configuration and status in the core domain, AHB-Lite in the fabric domain, joined by a four-phase
+       handshake.
+   * - wrappers
+     - ``egr_rf_128x64``, ``egr_sp_256x32``, ``egr_clock_gate``, ``egr_sync``.
+
+Pipeline
+========
+
+Read return to cell out
+-----------------------
+
+A cell that is next in order on its port, with no other traffic, reaches the cell-out pins 5 cycles after
+it is sampled at the read-return pins. The requirement allows 6. Cycle 0 is the cycle that ends with the
+edge sampling ``rdret_valid``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Stage
+   * - 0
+     - Return captured in the input register. The data register of each slice sits beside its macros.
+   * - 1
+     - Tag checked against the outstanding flags. The eight macros are written at address = tag, and the
+       entry's filled flag is set.
+   * - 2
+     - The port's ring head is ready. Output pick, read address to the macros.
+   * - 3
+     - Macro read into the read data register. The share count is decremented.
+   * - 4
+     - Output register, beside the east pins.
+   * - 5
+     - ``cout_*`` valid at the pins.
+
+The input delay of 425 ps leaves about 400 ps for the wire from the west pins to
+the macro channels, so the return cannot also pass the tag check in cycle 0. The macro read takes a whole
+cycle (section `Memories`_), and the output delay of 340 ps needs the output register beside the east
+pins. One cycle of the allowed six is spare.
+
+Other timing
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Event
+     - Timing
+   * - pick in cycle P
+     - ``rdreq_*`` at the pins and the allocation to the store and rings in cycle P+1
+   * - credit return at the pins in cycle C
+     - decoded in C+1, increment in C+2, counter holds the new value from C+3, so a pick in C+3 can use it
+   * - end cell of a copy at the pins in cycle T
+     - reference count read at the end of T, written at the end of T+1, ``rel_valid`` in T+2 when the
+       count reaches zero
+   * - last read of an entry in cycle 3
+     - entry freed in cycle 4, allocatable from cycle 5
+   * - read sampled at edge E, return sampled at edge E+L
+     - the entry is held for about L + 6 cycles, so one read a cycle needs L below about 122 cycles
+
+The release queue pops its head in every cycle in which it holds an entry, and it takes at most one push
+a cycle. It therefore never holds more than one entry, and a copy-done release is at the pins exactly
+two cycles after the end cell.
+
+Performance figures
+-------------------
+
+The testbench prints these figures, and the sign-off limits hold the first three.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Figure
+     - Run
+     - Required
+   * - ``reads_per_kcycle``
+     - unicast on all ports, credits returned as each cell arrives, read latency 16 to 96 cycles out of
+       order, 4,000 cycles after warm-up
+     - at least 990
+   * - ``cells_out_per_kcycle``
+     - the same run
+     - at least 990
+   * - ``return_to_out_cycles``
+     - one cell, next in order, no contention
+     - 5 (at most 6)
+   * - ``multicast_reads_per_kcell``
+     - 8-copy multicast, each MAC draining one cell per 12 cycles (50 Gb/s) and returning a credit per
+       drained cell
+     - at most 140
+
+One read serves all eight copies of a cell when the copies stay in step, which gives 125 reads per 1,000
+cells out. The bound of 140 leaves 15 reads per 1,000 cells for copies that fall out of step.
+
+Copy scheduler
+==============
+
+Contexts
+--------
+
+A context holds one copy of one packet. Its state is open, armed, started, port, handle, ``ncells``, next
+cell, class, copy count, a sibling vector (the contexts opened for the same descriptor), an age (open
+order) and a lockstep wait counter. The copy allocator opens one copy a cycle, lowest port first, into the
+lowest-numbered free context, and waits while no context is free. All copies of one descriptor are armed
+together in the cycle after the last one is opened, so no copy can start before its siblings exist.
+
+Start order
+-----------
+
+A context c is eligible when every condition below holds:
+
+* it is open and armed,
+* its port has at least one credit,
+* at least one reorder entry is free,
+* lockstep does not hold it (next section),
+* it has started, or else its port carries no started open context and no older open unstarted context
+  of the same port waits.
+
+The last condition makes the packets of one port leave whole and in descriptor order. A copy starts only
+when its port is idle and it is the oldest waiting copy for that port. Copies of one descriptor on
+different ports therefore start at different times when the ports are busy to different degrees.
+
+Pick and share set
+------------------
+
+The pick is a round robin over the eligible contexts, and after context p the search starts at p+1. The
+share set S is p together with every eligible sibling of p at the same next cell. One read is issued with
+tag = the head of the free list. The entry's share count becomes \|S\| (1 to 8), every member advances one
+cell and takes one credit of its port, and every member's port ring receives the entry with its start
+and end flags. A member that has issued its last cell closes, and its context is free in the next cycle.
+Siblings are copies of one descriptor on different ports, so a port's counter falls by at most one a
+cycle.
+
+Lockstep of started copies
+--------------------------
+
+Started copies of one packet that stand at the same cell stay in step. Context c is held when it has
+started, a started open sibling at the same cell has a port with no credit, and wait(c) < ``SHARE_WAIT``.
+The counter wait(c) is 8 bits wide and saturates. It counts the cycles in which this rule alone holds c
+back, and it clears when c issues a cell. ``SHARE_WAIT`` is the register field CONFIG[7:0], 64 after
+reset, and 0 turns lockstep off. Unstarted siblings are never waited for.
+
+Without lockstep, shared reads end as soon as the ports run on credits, which is the steady state at a
+speedup of 1.5. Credits then come back to the eight ports in different cycles, each pick finds one
+sibling with a credit, and every cell is read eight times. At 50 Gb/s a port regains a credit every 12
+cycles, so in steady state a copy waits at most about 12 cycles for a sibling, and 64 leaves a fivefold
+margin for uneven draining. A copy whose wait runs out issues alone and moves one cell ahead. From then
+on it reads alone until it again stands at the same cell as a sibling, so a stalled port costs each
+sibling at most 64 cycles once.
+
+Lockstep cannot deadlock. The wait is bounded by ``SHARE_WAIT``, and it counts only cycles in which
+nothing else holds c back, so c goes on alone after at most 255 such cycles. Apart from that bound, the
+credit that the sibling lacks comes back from cells already issued to the sibling's port. Those cells
+are in that port's ring or at the MAC. Ring heads are filled by read returns, which have no
+backpressure, and are sent by the output pick, which does not depend on the scheduler. No wait can
+therefore close a cycle of dependencies. Two started siblings cannot hold each other, because a copy held
+by lockstep has a credit of its own while the copy it waits for has none. Unstarted siblings are left out
+because an unstarted copy can be held by the start order behind an older packet of its port, and that
+packet may itself be waiting.
+
+Pick loop timing
+----------------
+
+The pick is one of the two loops closed in one cycle. The context registers, the round-robin pointer,
+the eight credit counters (6 bits, reset 32) and the free-entry count (0 to 128, reset 128) sit together
+in the scheduler's region, and the loop contains the eligibility terms, the 32-way round-robin select,
+the share compare and the updates. The east edge keeps only the credit input register and decode and
+sends registered increments (``crd_inc``), because using a credit a cycle late is safe. The loop has the
+853 ps period less 26 ps of setup uncertainty, 827 ps, for register to register. Counter update is
+new = min(32, old - taken + increment). The free list is a 128 x 7-bit FIFO that holds 0 to 127 after
+reset, and a pop and a push can fall in one cycle.
+
+Reorder store and output
+========================
+
+An accepted return writes the eight macros at address = tag, slice s taking data bits [64s+63:64s]. A
+return whose tag is not outstanding is dropped and counted as a bad tag. The outstanding flag is set by
+the allocation and cleared when the return is accepted, so a tag is written once per read. An entry is
+read only after it is filled, and it is written only once while outstanding. A read and a write of one
+macro address therefore never fall in one cycle.
+
+A port is ready when its ring holds an entry and the head entry is filled. The output pick is a round
+robin over the ready ports, one a cycle, and after port q the search starts at q+1. Every read decrements
+the entry's share count, and at zero the filled flag clears and the entry returns to the free list. When
+a copy's end cell leaves, a copy-done event carries its handle and copy count (kept with the end entry)
+to the reference count. A ring never overflows, because every push takes one of the port's 32 credits
+and a credit comes back only after the cell has left.
+
+Reference count
+===============
+
+The two reference-count macros hold 4,096 counts of 4 bits. Handle bit 11 selects the macro, bits 10:4
+the word and bits 3:0 the nibble at bits [4n+3:4n]. A stored 0 means that no copy of the handle has
+finished yet, so accepting a descriptor needs no write.
+
+A copy-done event in cycle T reads the word at the end of T. In T+1 the nibble v gives new = k - 1 if
+v = 0 and v - 1 otherwise, where k is the copy count. The nibble is written back under its mask at the
+end of T+1, and the handle is pushed into the release queue when new = 0. This read-modify-write is the
+second loop closed in one cycle.
+
+An event in cycle T+1 reads its word at the end of T+1, the edge at which the event of cycle T writes.
+On the same word the macro returns an undefined word. The whole merged word is therefore kept in a
+forwarding register, and an event in the next cycle for the same word address (``handle[11:4]``, any
+nibble) uses the forwarding register and leaves the macro unread. Comparing whole handles is not enough,
+because handles 0x010 and 0x011 share word 1.
+
+Releases from copy-done events (at most one a cycle) and from empty masks share the four-entry release
+queue to ``rel_*``. Copy-done releases always have the write port. An empty-mask descriptor waits in the
+copy allocator in any cycle in which a copy-done event is in its update cycle or the queue is full, so
+the queue takes at most one push a cycle. After a core reset the block writes zero to all 128 words of
+both macros, word i in the i-th cycle, before ``dsc_ready`` can rise.
+
+.. include:: protocol_model.rst
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 14 18 38
+
+   * - Clock
+     - Functional
+     - Scan shift
+     - Uncertainty (setup, hold)
+     - Contents
+   * - ``clk``
+     - 853 ps (1.172 GHz)
+     - 10 ns
+     - 26 ps, 8 ps
+     - everything but the AHB slave
+   * - ``hclk``
+     - 2.5 ns (400 MHz)
+     - 10 ns
+     - 75 ps, 8 ps
+     - AHB-Lite slave and its half of the handshake
+
+The clocks are asynchronous to each other, and they run during reset. Two things cross between them.
+The register-access handshake is a four-phase request and acknowledge, each synchronized by two
+flip-flops (``egr_sync``), with the address, write data and read data held stable while the synchronized
+handshake qualifies them. The core reset is synchronized into ``hclk`` so that the AHB slave can end
+accesses with ERROR. The pin ``rst_n`` is asynchronous and is synchronized into ``clk``. Each path that crosses carries a
+maximum delay of 853 ps with no hold check, which the two synchronizer stages cover with more than a
+cycle to spare.
+
+No flip-flop has an asynchronous set or reset, because ASAP7 scan flip-flops have none. ``rst_n`` is
+asserted asynchronously at the pin, passes the two synchronizer stages and one more flip-flop, and becomes
+``rst``, the synchronous active-high reset of every core unit. ``hresetn`` is deasserted synchronously to
+``hclk`` by the AHB system, as AHB-Lite requires, so the slave uses it directly as a synchronous reset and
+leaves reset on the same edge as its master. It is timed as an AHB input. Registers that hold only data
+have no reset.
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1, both clocks run at 10 ns and every
+clock gate is held open through its test enable. In ``func``, ``scan_en`` is held at 0.
+
+Reset of one clock domain
+-------------------------
+
+A reset of either domain alone leaves the other running. No port accepts a transfer while the logic
+behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 44 32
+
+   * - Item
+     - Core reset (``rst_n``)
+     - Fabric reset (``hresetn``)
+   * - contexts, free list, entry state, rings, output and reference-count pipelines, release queue
+     - cleared, so packets in flight are dropped and their handles are not released
+     - running
+   * - credit counters
+     - set to 32
+     - running
+   * - reference-count memories
+     - cleared in 128 cycles after ``rst`` falls, then ``dsc_ready`` may rise
+     - running
+   * - group table contents
+     - kept
+     - kept
+   * - CONFIG, ERRORS, counters
+     - cleared, ``SHARE_WAIT`` back to 64
+     - kept
+   * - ``dsc_ready``
+     - low while ``rst`` is high and until the clear ends
+     - unaffected
+   * - read and credit returns
+     - ignored while ``rst`` is high
+     - unaffected
+   * - AHB transfers
+     - end with ERROR
+     - no transfers, ``hreadyout`` = 1, ``hresp`` = 0
+   * - register handshake
+     - after reset, the core side acts on a request only after it has seen the request low
+     - the request drops, and the core side finishes an access it has started
+
+The core side's wait for a low request means that an access left pending across a core reset is never
+executed twice. A return that belongs to a read issued before a core reset is dropped as a bad tag,
+because its tag is no longer outstanding. The packet buffer's read latency must stay below 128 cycles, so
+that every such return arrives during the clear, before any new read can take its tag.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - Count
+     - Macro (size)
+     - Organization
+     - Use
+   * - 1
+     - ``fakeram7_256x32`` (8.36 x 42 um)
+     - 256 x 32, single port, no write mask
+     - group table, 1,024 masks of 8 bits
+   * - 8
+     - ``fakeregfile_128x64`` (8.36 x 33.6 um)
+     - 128 x 64, 1R1W, ``rclk`` and ``wclk`` on ``clk``
+     - reorder store, 128 cells of 512 bits
+   * - 2
+     - ``fakeregfile_128x64``
+     - 128 x 64, 1R1W, 64-bit write mask
+     - reference counts
+
+Every signal pin of these macros is on the long edge at x = 0 on M4, and M1 to M4 are blocked over the
+macro. The supply pins are M4 stripes across the full width. The group table has no write mask and a
+word holds four groups, so it accepts 32-bit register accesses only. The project's behavioral models
+return an all-X word for a read and a write of one address at one edge, and the testbench relies on this
+to catch a missed forwarding case.
+
+The macros have only a typical view. Clock to read data is 218 ps and setup and hold are 50 ps there,
+which becomes about 240 ps and 55 ps under the 10% derate that sign-off puts on typical-only instances.
+The reorder read then leaves about 560 ps for the wire to the read data register and its setup. The
+reference-count loop (read, forwarding select, nibble select, decrement, masked write) has about 530 ps
+for its logic and wires. These figures rest on the typical-only views and are estimates. The macro
+inputs need about 50 ps of hold at every corner.
+
+Size
+====
+
+The planned size is 49,000 cells for ``base`` and 53,000 for ``pfc``, with 11 macros. ``CONTEXTS``, the
+number of read contexts, moves the size most, because the pick, the share compare and the start order all
+grow with it. It may lie between 24 and 48, and 32 are planned.
+
+``CONTEXTS`` is set at the first synthesis to the value that brings ``base`` nearest 49,000 cells
+(sign-off's ``logic_cells``, with the sign-off synthesis settings), provided that the pick loop still meets
+setup at the slow corner at that value. Throughput does not depend on it. More contexts carry more copies
+in flight, which the ``pfc`` revision needs while classes are paused. Raising ``CONTEXTS`` toward 48 adds
+about 4,000 cells and lengthens the pick loop. The first-synthesis run record gives the chosen value
+with its ``logic_cells`` and its slow-corner slack in the pick loop.
+
+Floorplan
+=========
+
+Size derivation
+---------------
+
+Utilization is the standard-cell area of the synthesized netlist, with scan flip-flops and clock gates
+mapped, over the core area less the macros. It is the only reading under which 46% for ``base`` and 50%
+after an 8% logic drop agree in one outline. The first estimate is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Count
+     - Area (um²)
+   * - scan flip-flops at 0.36 um²
+     - 9,500
+     - 3,420
+   * - other cells at about 0.085 um²
+     - 39,500
+     - 3,360
+   * - standard cells
+     - 49,000
+     - 6,800
+   * - 10 register files at 8.36 x 33.6 um
+     - 10
+     - 2,810
+   * - group table at 8.36 x 42 um
+     - 1
+     - 350
+   * - core at 46%, 6,800 / 0.46 + 3,160
+     -
+     - 17,900
+
+At 2:1 this gives a core of about 189 x 95 um. The ``pfc`` drop adds about 550 um² of cells, which gives
+7,350 / 14,800 = 49.7% in the same outline, 0.3 points under its 50%. Sign-off's ``utilisation_pct`` figure
+counts the macros and reads about 55% for the same layout. It is not the target figure.
+
+The estimate is recomputed from the first synthesis, and the outline is frozen at base RTL freeze. The
+final figures, which the floorplan scripts and the floorplan check take, are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Value
+   * - core width and height
+     - set at the first synthesis
+   * - die margin around the core
+     - set at the first synthesis
+   * - ``base`` utilization at that outline
+     - set at the first synthesis
+
+Regions
+-------
+
+The long side runs west to east, as the data does. The numbers below are for the 189 x 95 um estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Region
+     - Contents
+   * - middle, north and south edges
+     - Reorder store as four face-to-face macro pairs, flush with the core edge. Slices 0-1 and 2-3 are on
+       the north edge, 4-5 and 6-7 on the south. The west macro of each pair is in MY and the east one in
+       R0, so their pin edges face a channel of about 10 um that holds the slice's input and read data
+       registers. A central channel of about 20 um separates west and east pairs.
+   * - middle band
+     - The west-to-east data bus on M2, M4 and M6 (M6 also crosses the macros), entry state, filled and
+       outstanding flags.
+   * - west
+     - Read request and return control registers, context table, scheduler with its credit counters and
+       free-entry count, copy allocator, descriptor intake. The group table macro is on the north edge.
+   * - east
+     - Port rings, output pick, output register bank beside the east pins, credit input register. The
+       reference-count pair is on the north edge with the release logic.
+   * - south
+     - AHB slave and register block to the west, reset synchronizers, scan ports to the east.
+
+The reorder block is 2 x (8.36 + 10 + 8.36) + 20 = 73.4 um wide and is centered, which leaves about 58 um
+on each side for the west and east logic. Each macro row is 33.6 um high, so the middle band between the
+north and south rows is 95 - 2 x 33.6 = 27.8 um. Macros are placed only in R0 or MY, on the placement
+grid, with a keep-out halo. Rows in the 10 um channels are too short for automatic tap insertion, so the
+floorplan script places the taps there itself.
+
+Pins
+----
+
+West and east pins are on M4 and M6, north and south pins on M5 and M7. ``rdret_data`` and
+``cout_data`` are in slice order from north to south, with the control pins at mid-height level with the
+middle band. ``clk`` and ``rst_n`` enter at the centre of the south edge through the central channel.
+North and south pins keep clear of the macros that touch those edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 20 58
+
+   * - Edge
+     - Pins
+     - Contents
+     - Pitch on the estimate
+   * - west
+     - 548
+     - read request 28, read return 520
+     - 95 / 548 = 0.173 um, 0.35 um on each layer, about 7 M4 tracks or 5 M6 tracks
+   * - east
+     - 542
+     - cells out 518, credit return 24
+     - 95 / 542 = 0.175 um, 0.35 um on each layer
+   * - north
+     - 79
+     - descriptors 66, release 13
+     - 2.4 um on average over 189 um
+   * - south
+     - 123
+     - AHB-Lite 88, scan 33, ``clk``, ``rst_n``
+     - 1.5 um on average over 189 um
+
+The west and east edges are the densest. With pins alternating between the two layers, each layer uses
+about one track in seven, and the pins on M6 keep off the M6 supply straps.
+
+Power grid and IR drop
+======================
+
+The grid has M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps that are the block's supply pins.
+M5 straps cross every macro to reach its M4 supply stripes. Signals use M1 to M7.
+
+The static drop is at most 2% of the supply on each rail at the workload's power. At the typical corner
+(0.70 V) that is 14 mV. The macros are taken at 4 mW for each 128 x 64 register file and 2 mW for the
+group table, 42 mW together. The block is the only level, so the 2% covers the whole path from the
+chip's bumps to the cells.
+
+The bumps are taken as VDD and VSS each on a 40 um grid, with VSS moved 20 um in x and in y from VDD. The
+grid is anchored at the die's lower-left corner, with VDD at (20 + 40i, 20 + 40j) um and VSS at
+(40 + 40i, 40 + 40j) um. On the estimate that gives 10 VDD and 8 VSS bumps over the die. Each bump is one
+feed point on the M9 strap of its net beneath it, and the list is the sign-off configuration's
+``power.sources``. Fed over the full length of its M9 pins, the grid would show almost no drop and the
+check could not fail.
+
+Clock tree
+==========
+
+``clk`` has one tree from a root at the die centre, with the clock gates at its leaves. Clock wires use a
+non-default rule on M5 to M7. The macros' clock pins hang on the register tree, about 30 ps early, which
+cuts the hold buffering at their inputs and is paid for by the short write paths. Insertion delay is at
+most 350 ps and skew at most 80 ps over every register and macro clock pin of ``clk``, at every corner.
+This matches the packet buffer and MAC neighbors, whose buses cross unretimed. ``hclk`` has its own small
+tree in the south-west.
+
+Scan
+====
+
+There are 16 chains, each from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 hold the core clock's
+flip-flops, balanced and stitched by location after the first global placement. Chain 15 holds the fabric
+clock's flip-flops, so no chain mixes clocks, and no chain ends on a synchronizer's first stage. With
+about 9,500 scan flip-flops a core chain is about 630 long, and a shift at 100 MHz takes about 6.3 us.
+The scan ports are timed at 40% of the 10 ns shift period. ``scan_en`` drives every clock gate's test
+enable and gets its own buffer tree.
+
+The pfc revision
+================
+
+The ``pfc`` revision is a patch to a copy of the base RTL and tests, implemented in the frozen base
+floorplan with the outline, pins, macros and grid kept. The ID register's low byte reads 1, and no port
+is added. The logic grows by about 8% with these parts:
+
+* A pause timer for each port and lossless class, 32 timers of 16 bits. A timer counts quanta of 512 bit
+  times at 50 Gb/s (IEEE Std 802.3, Annex 31D), 10.24 ns or 12 core cycles, so 0xFFFF quanta pause a
+  class for about 786,000 cycles.
+* Pause events on credit-return codes 8 to 11, one for each lossless class. ``crd_arg`` gives the quanta,
+  and 0 resumes. These codes are no longer counted as reserved.
+* A class map register that maps each of the eight classes to a lossless class or to none.
+* A paused mask in the start condition, and status counters.
+
+The mask enters the start condition only, so a started packet always finishes. A context whose class is
+paused neither starts nor holds back younger contexts of other classes, and the start rule becomes "no
+older unstarted context of the same port with an unpaused class waits". With nothing paused this is the
+base order. Each context's paused bit is registered, so the pick loop gains one gate level. Paused copies
+keep their contexts, and intake stops only when no context is free. The queue manager must therefore stop
+sending a paused class within the bound given in *Conway-EGR integration notes*, section Queue manager.
