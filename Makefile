@@ -1,0 +1,72 @@
+B ?= build/egr
+EGR_THREADS ?= 8
+SIGNOFF_CONFIG ?= signoff/egr.toml
+
+RTL_FILES ?= rtl/egr_pkg.sv $(filter-out rtl/egr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_FUNC = constraints/egr_func.sdc
+SDC_FILES = $(sort $(wildcard constraints/*.sdc))
+
+include tools/tools.mk
+
+STAMP = scripts/stamp.sh
+STAGES = floorplan place cts groute route finish
+FLOW_SHARED = $(filter-out $(STAGES:%=flow/%.tcl),$(sort $(shell find flow -type f 2>/dev/null)))
+
+.PHONY: synth floorplan place cts groute route finish equiv equiv-synth bench model signoff clean
+
+# build/ may be a link to a cache folder that does not exist yet
+$(B)/logs:
+	mkdir -p $$(readlink -m $(B))/logs
+
+# Each stage keeps the content hashes of its inputs, its own command line
+# among them, in a stamp beside its outputs and is skipped when they match,
+# whatever the files' dates.
+# $(1) stage, $(2) outputs, $(3) inputs, $(4) command
+define staged
+	@$(file >$(B)/$(1).cmd,$(4))if $(STAMP) check $(B)/$(1).stamp $(2) -- $(3) $(B)/$(1).cmd; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  echo "$(1): running" && rm -f $(B)/$(1).stamp && $(4) && $(STAMP) write $(B)/$(1).stamp $(3) $(B)/$(1).cmd; \
+	fi
+endef
+
+SYNTH_INPUTS = $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
+synth: | $(B)/logs
+	$(call staged,synth,$(B)/synth.v,$(SYNTH_INPUTS),$(call SYNTHESIZE,$(B),$(RTL_FILES)))
+
+# layout stages: $(1) stage, $(2) stage before, $(3) its output, $(4) outputs
+define layout
+$(1): $(2) | $(B)/logs
+	$$(call staged,$(1),$(4),$(3) flow/$(1).tcl $(FLOW_SHARED) $(SDC_FILES),$$(call PNR_STAGE,$(1)))
+endef
+
+$(eval $(call layout,floorplan,synth,$(B)/synth.v,$(B)/1_floorplan.odb $(B)/1_floorplan.def))
+$(eval $(call layout,place,floorplan,$(B)/1_floorplan.odb,$(B)/2_place.odb $(B)/2_place.def $(B)/2_place.v))
+$(eval $(call layout,cts,place,$(B)/2_place.odb,$(B)/3_cts.odb))
+$(eval $(call layout,groute,cts,$(B)/3_cts.odb,$(B)/4_groute.odb))
+$(eval $(call layout,route,groute,$(B)/4_groute.odb,$(B)/5_route.odb))
+$(eval $(call layout,finish,route,$(B)/5_route.odb,$(B)/6_final.odb $(B)/6_final.def $(B)/6_final.v $(B)/6_final.gds))
+
+# equivalence with the RTL: the synthesized netlist, and the placed one with scan stitched
+EQUIV_INPUTS = $(RTL_FILES) $(EQUIV_JOB) tools/tools.mk scripts/drop_ports.py
+equiv-synth: synth
+	$(call staged,equiv_synth,$(B)/eq_synth/equiv.out,$(B)/synth.v $(EQUIV_INPUTS),$(MAKE) --no-print-directory equiv-run EQ_DIR=$(B)/eq_synth EQ_NET=$(B)/synth.v)
+
+equiv: place
+	$(call staged,equiv_place,$(B)/eq_place/equiv.out,$(B)/2_place.v $(EQUIV_INPUTS),$(MAKE) --no-print-directory equiv-run EQ_DIR=$(B)/eq_place EQ_NET=$(B)/2_place.v EQ_PORTS=scan_out EQ_CONSTANTS="$(EQUIV_SCAN_HOLD)")
+
+.PHONY: equiv-run
+equiv-run:
+	$(call EQUIVALENCE,$(EQ_DIR),$(EQ_NET),$(EQ_PORTS),$(EQ_CONSTANTS))
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+model:
+	bash model/murphi/run.sh
+
+signoff: finish
+	signoff run $(SIGNOFF_CONFIG)
+
+clean:
+	rm -rf $(B)
