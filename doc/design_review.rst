@@ -6,6 +6,10 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 requirements and the plan. Each finding below came with a failing case worked through the plan, and the
 plan was then fixed. The last column names the testbench run or the flow step that covers the finding.
 
+R13 came from the first runs of the testbench. Its fix changed the pick rule, so the change was reviewed
+in the same way, by a reviewer with no part in the design who got the requirements, the plan and the
+change. The review's own findings on the change are R13a to R13c.
+
 .. list-table::
    :header-rows: 1
    :widths: 8 35 8 26 23
@@ -29,7 +33,7 @@ plan was then fixed. The last column names the testbench run or the flow step th
      - high
      - Started siblings at one cell stay in step for at most ``SHARE_WAIT`` cycles (64 after reset).
        Unstarted siblings are never waited for.
-     - ``multicast``, ``multicast_reads_per_kcell`` at most 140 against an ideal 125
+     - ``multicast``, ``multicast_reads_per_kcell`` at most 130 against an ideal 125 (with R13)
    * - R3
      - In ``pfc``, one paused class blocked every class of its port through the start order. About 32
        descriptors later every context was held, and the slice stopped for the whole pause, up to
@@ -105,3 +109,42 @@ plan was then fixed. The last column names the testbench run or the flow step th
      - low
      - Wording fixed. The face-to-face pairs already assumed the long edge.
      - floorplan check of macro orientation and pin-edge direction
+   * - R13
+     - With the R2 fix, 8-copy multicast packets of 1 to 24 cells under credits paced at 50 Gb/s read
+       184 cells per 1,000 sent (``multicast``, first run), and 4-cell packets 420. Every port has just
+       run out of credits when a packet starts, the ports regain a credit in different cycles, and
+       unstarted siblings were never waited for, so each copy started alone and could stay apart for
+       the whole packet.
+     - high
+     - A port's candidate (its started context, or its oldest unstarted one when no packet is started)
+       waits for sibling candidates at the same cell, unstarted ones included, for at most
+       ``SHARE_WAIT`` cycles. Siblings that are not their port's candidate are never waited for.
+     - ``multicast``, at most 130 reads per 1,000 cells
+   * - R13a
+     - ``pfc``: a paused oldest unstarted context, taken as its port's candidate, would block the port's
+       lossy classes for the whole pause, as in R3.
+     - high
+     - The unstarted candidate is the oldest unstarted context whose class is not paused.
+     - ``pause`` run of the ``pfc`` bench
+   * - R13b
+     - A hold timer that starts when a context opens runs out while the copy waits behind an earlier
+       packet, so copies of short packets start apart again (199 reads per 1,000 cells in the
+       reviewer's cycle model).
+     - medium
+     - wait(c) counts only cycles in which c is its port's candidate and held, and clears when c issues.
+     - ``multicast``
+   * - R13c
+     - Taking the sibling's candidate bit from the start-order logic of the same cycle puts that logic in
+       series with the sibling compare inside the one-cycle pick loop, three to four more gate levels.
+     - medium
+     - The hold reads the registered candidate bit of the previous cycle. The hold changes only how often
+       reads are shared, never which cells a port receives.
+     - placed timing of the pick loop at the slow corner
+   * - R13d
+     - A MAC that stops for longer than ``SHARE_WAIT`` leaves its port one packet behind its siblings.
+       Its copies are then never candidates together with theirs, and every cell is read twice (250
+       per 1,000 in the reviewer's model) until the port's ring drains.
+     - low
+     - None. Sharing is required only at one cell, and the specification gives the figure for
+       undisturbed traffic.
+     - none; listed as a known weakness

@@ -155,10 +155,11 @@ The testbench prints these figures, and the sign-off limits hold the first three
    * - ``multicast_reads_per_kcell``
      - 8-copy multicast, each MAC draining one cell per 12 cycles (50 Gb/s) and returning a credit per
        drained cell
-     - at most 140
+     - at most 130
 
 One read serves all eight copies of a cell when the copies stay in step, which gives 125 reads per 1,000
-cells out. The bound of 140 leaves 15 reads per 1,000 cells for copies that fall out of step.
+cells out (section Lockstep of sibling copies). The bound of 130 leaves 5 reads per 1,000 cells for the
+first and last packets of the run.
 
 Copy scheduler
 ==============
@@ -180,7 +181,7 @@ A context c is eligible when every condition below holds:
 * it is open and armed,
 * its port has at least one credit,
 * at least one reorder entry is free,
-* lockstep does not hold it (next section),
+* lockstep does not hold it (below),
 * it has started, or else its port carries no started open context and no older open unstarted context
   of the same port waits.
 
@@ -199,32 +200,42 @@ and end flags. A member that has issued its last cell closes, and its context is
 Siblings are copies of one descriptor on different ports, so a port's counter falls by at most one a
 cycle.
 
-Lockstep of started copies
+Lockstep of sibling copies
 --------------------------
 
-Started copies of one packet that stand at the same cell stay in step. Context c is held when it has
-started, a started open sibling at the same cell has a port with no credit, and wait(c) < ``SHARE_WAIT``.
-The counter wait(c) is 8 bits wide and saturates. It counts the cycles in which this rule alone holds c
-back, and it clears when c issues a cell. ``SHARE_WAIT`` is the register field CONFIG[7:0], 64 after
-reset, and 0 turns lockstep off. Unstarted siblings are never waited for.
+A port's candidate is its started context, or, when the port carries no started packet, its oldest
+unstarted context. Only a candidate can be eligible. Candidate c is held while a sibling s stands at the
+same next cell, s was its own port's candidate in the previous cycle, s's port has no credit, and
+wait(c) < ``SHARE_WAIT``. The counter wait(c) is 8 bits wide and saturates. It counts the cycles in which
+c is its port's candidate and this rule holds it, and it clears when c issues a cell. ``SHARE_WAIT`` is
+the register field CONFIG[7:0], 64 after reset, and 0 turns every wait off. A sibling that is not its
+port's candidate (its port still carries an earlier packet, or an older unstarted context waits there)
+is never waited for.
 
 Without lockstep, shared reads end as soon as the ports run on credits, which is the steady state at a
 speedup of 1.5. Credits then come back to the eight ports in different cycles, each pick finds one
-sibling with a credit, and every cell is read eight times. At 50 Gb/s a port regains a credit every 12
-cycles, so in steady state a copy waits at most about 12 cycles for a sibling, and 64 leaves a fivefold
-margin for uneven draining. A copy whose wait runs out issues alone and moves one cell ahead. From then
-on it reads alone until it again stands at the same cell as a sibling, so a stalled port costs each
-sibling at most 64 cycles once.
+sibling with a credit, and every cell is read eight times. The wait covers the first cell too. When the
+last shared read of a packet closes its copies together, the next packet's copies become candidates in
+the next cycle on every port, wait at cell 0 for the last port's credit and start together. At 50 Gb/s a
+port regains a credit every 12 cycles, and the output pick spreads one shared entry over at most eight
+cycles, so a copy waits at most about 20 cycles. 64 leaves a threefold margin. Every read then serves
+all eight copies, 125 reads per 1,000 cells whatever the packet length. A copy whose wait runs out
+issues alone and moves ahead. A port whose MAC stops for longer than ``SHARE_WAIT`` stays one packet
+behind its siblings until its ring drains, and its cells are read twice meanwhile. The figure holds only
+for undisturbed traffic.
 
-Lockstep cannot deadlock. The wait is bounded by ``SHARE_WAIT``, and it counts only cycles in which
-nothing else holds c back, so c goes on alone after at most 255 such cycles. Apart from that bound, the
-credit that the sibling lacks comes back from cells already issued to the sibling's port. Those cells
-are in that port's ring or at the MAC. Ring heads are filled by read returns, which have no
-backpressure, and are sent by the output pick, which does not depend on the scheduler. No wait can
-therefore close a cycle of dependencies. Two started siblings cannot hold each other, because a copy held
-by lockstep has a credit of its own while the copy it waits for has none. Unstarted siblings are left out
-because an unstarted copy can be held by the start order behind an older packet of its port, and that
-packet may itself be waiting.
+The hold term reads the registered candidate bit of the previous cycle, so the start-order logic does not
+sit in series with the sibling compare inside the one-cycle loop. The hold affects only how often reads
+are shared, never which cells a port receives or their order, so a one-cycle-old bit is safe.
+
+Lockstep cannot deadlock. The wait is bounded by ``SHARE_WAIT``, and it counts only cycles in which c
+is a candidate, so c goes on alone after at most 255 such cycles. Apart from that bound, the credit that
+the sibling lacks comes back from cells already issued to the sibling's port. Those cells are in that
+port's ring or at the MAC. Ring heads are filled by read returns, which have no backpressure, and are
+sent by the output pick, which does not depend on the scheduler. Copies at one next cell are either all
+started or all unstarted, and descriptor order is the same on every port, so candidates of different
+packets cannot wait on each other. Two siblings cannot hold each other, because a held copy has a credit
+of its own while the copy it waits for has none.
 
 Pick loop timing
 ----------------

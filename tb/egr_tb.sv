@@ -656,8 +656,8 @@ module egr_tb;
     figure = (longint'(model.read_total) * 1000 + model.cell_total / 2) / model.cell_total;
     $display("multicast: %0d reads for %0d cells", model.read_total, model.cell_total);
     $display("FIGURE multicast_reads_per_kcell %0d", figure);
-    if (figure > 140) begin
-      model.fail($sformatf("multicast took %0d reads per 1,000 cells, the bound is 140", figure));
+    if (figure > 130) begin
+      model.fail($sformatf("multicast took %0d reads per 1,000 cells, the bound is 130", figure));
     end
     check_registers("multicast");
   endtask
