@@ -60,6 +60,9 @@ set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
 set_output_delay {*}$core -max [expr {0.4 * $clk_period}] [get_ports $core_scan_out]
 
 # clk, south: core reset
+# rst_n joins clk at the synchronizer's first stage, so that stage is a clocked endpoint; the bound below times it
+set_input_delay {*}$core -min 0 [get_ports rst_n]
+set_input_delay {*}$core -max 0 [get_ports rst_n]
 # rst_n is asserted asynchronously at the pin and reaches only the reset synchronizer, so it gets a bound instead of a budget
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 # no hold check on rst_n, because the synchronizer takes it at any time

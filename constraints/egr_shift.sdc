@@ -63,6 +63,9 @@ set_output_delay {*}$core -max $core_budget [get_ports $core_scan_out]
 
 # clk, south: core reset, bounded as in the functional mode
 set async_bound 853
+# rst_n joins clk at the synchronizer's first stage, so that stage is a clocked endpoint; the bound below times it
+set_input_delay {*}$core -min 0 [get_ports rst_n]
+set_input_delay {*}$core -max $core_budget [get_ports rst_n]
 # rst_n is asserted asynchronously at the pin and reaches only the reset synchronizer, so it gets a bound instead of a budget
 set_max_delay $async_bound -ignore_clock_latency -from [get_ports rst_n]
 # no hold check on rst_n, because the synchronizer takes it at any time
