@@ -31,6 +31,10 @@ SYNTHESIZE = EGR_BUILD=$(1) EGR_THREADS=$(EGR_THREADS) EGR_RTL="$(2)" EGR_SDC_FU
 PNR_STAGE = EGR_BUILD=$(B) EGR_THREADS=$(EGR_THREADS) EGR_SDC_FUNC=$(SDC_FUNC) \
   laypnr -exit -no_splash -threads $(EGR_THREADS) -log $(B)/logs/$(1).log flow/$(1).tcl > /dev/null
 
+# a layout script outside the stages, run from the project root
+PNR_SCRIPT = EGR_BUILD=$(B) EGR_THREADS=$(EGR_THREADS) EGR_SDC_FUNC=$(SDC_FUNC) \
+  laypnr -exit -no_splash -threads $(EGR_THREADS)
+
 # simulation
 SIM = poppy sim
 SIM_VERILATE = poppy verilate
