@@ -12,7 +12,8 @@ STAMP = scripts/stamp.sh
 STAGES = floorplan place cts groute route finish
 FLOW_SHARED = $(filter-out $(STAGES:%=flow/%.tcl),$(sort $(shell find flow -type f 2>/dev/null)))
 
-.PHONY: synth floorplan place cts groute route finish equiv equiv-synth bench model signoff clean
+.PHONY: synth floorplan place cts groute route finish equiv equiv-synth bench model signoff clean \
+  check-floorplan check-stages picture
 
 # build/ may be a link to a cache folder that does not exist yet
 $(B)/logs:
@@ -58,6 +59,19 @@ equiv: place
 .PHONY: equiv-run
 equiv-run:
 	$(call EQUIVALENCE,$(EQ_DIR),$(EQ_NET),$(EQ_PORTS),$(EQ_CONSTANTS))
+
+# floorplan and scan targets on the placed design, and each check on its bad cases
+check-floorplan: place
+	python3 scripts/check_floorplan.py $(B)/2_place.def flow/settings.tcl --netlist $(B)/synth.v
+	sh tests/cases/check_floorplan_bad.sh $(B)/2_place.def
+
+check-stages: place
+	$(PNR_SCRIPT) tests/cases/flow_checks_bad.tcl
+
+# layout picture of a stage, small enough for the README
+PICTURE_STAGE ?= 2_place
+picture:
+	EGR_BUILD=$(B) EGR_STAGE=$(PICTURE_STAGE) QT_QPA_PLATFORM=offscreen openroad -exit -gui flow/picture.tcl
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench

@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source flow/helpers.tcl
 source flow/scan.tcl
+source flow/checks.tcl
 set_thread_count $threads
 
 # design and constraints at the slow corner
@@ -47,6 +48,11 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -field
   > $build_dir/2_place_paths.rpt
 report_loop pick_loop $scheduler_pattern $build_dir/2_place_pick_loop.rpt
 report_loop refcount_loop $refcount_pattern $build_dir/2_place_refcount_loop.rpt
+
+# stop on a loose constraint, a misplaced macro or a broken supply
+check_constraints $build_dir/2_place_check_setup.rpt
+check_macros
+check_supplies {VDD VSS}
 
 write_db $build_dir/2_place.odb
 write_def $build_dir/2_place.def

@@ -1,0 +1,50 @@
+# each stage check must stop on its bad case
+source flow/settings.tcl
+source flow/helpers.tcl
+source flow/checks.tcl
+foreach lib [concat $slow_libs $macro_libs] {
+  read_liberty $lib
+}
+read_db $build_dir/2_place.odb
+set failures 0
+
+proc expect_error {label script} {
+  global failures
+  if {[catch {uplevel 1 $script} message]} {
+    puts "PASS  $label: $message"
+  } else {
+    puts "FAIL  $label: the check passed"
+    incr failures
+  }
+}
+
+# rst_n without its input delay leaves the synchronizer's first stage unconstrained
+read_sdc $sdc_func
+unset_input_delay -clock clk [get_ports rst_n]
+expect_error unconstrained_endpoint {check_constraints $build_dir/bad_check_setup.rpt}
+
+# one reorder macro turned R180
+set macro [lindex [find_macros fakeregfile_128x64 u_reorder*] 0]
+set orient [$macro getOrient]
+set status [$macro getPlacementStatus]
+$macro setPlacementStatus PLACED
+$macro setOrient R180
+$macro setPlacementStatus $status
+expect_error macro_orientation {check_macros}
+$macro setPlacementStatus PLACED
+$macro setOrient $orient
+$macro setPlacementStatus $status
+
+# one cell's ground pin taken off its net
+set inst [lindex [[ord::get_db_block] getInsts] 0]
+foreach iterm [$inst getITerms] {
+  if {[[$iterm getMTerm] getSigType] eq "GROUND"} {
+    $iterm disconnect
+    break
+  }
+}
+expect_error loose_supply {check_supplies {VDD VSS}}
+
+if {$failures > 0} {
+  error "$failures stage checks passed a bad case"
+}
