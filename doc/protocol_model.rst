@@ -1,0 +1,240 @@
+Protocol model check
+====================
+
+The read, reorder and release protocol is checked by two Murphi models in ``model/murphi``, which the
+model checker Rumur (Debian package ``rumur``, version 2025.02.02) explores exhaustively. ``make model``
+runs ``model/murphi/run.sh``. The script generates each verifier, compiles it with ``gcc -O2 -mcx16`` and
+runs it on two threads, and it fails on any error, on a deadlock and on a run longer than 300 s. It is not
+part of CI. ``model/murphi/run.sh MODEL NAME=VALUE`` checks a copy of one model with constants changed,
+on one thread so that its counterexample is the shortest.
+
+Both models are as small as they can be while requests still meet on every shared resource: two ports,
+three handles, two contexts, two reorder entries and packets of one or two cells. The queue manager sends
+any idle handle with any mask of the two ports, the empty mask included. The data of a cell is the pair
+(handle, cell) that the packet buffer holds for that read, so a cell taken from a wrong entry is seen at
+the MAC side. Fields that hold nothing are undefined, which keeps equal states equal.
+
+Message model
+-------------
+
+``egr_messages.m`` has one rule for each message that a unit takes or sends, and the rules fire in any
+order. It contains the descriptor into the copy allocator, the opening and arming of copies, the pick
+with its share set, the entry allocation with its tagged read, the packet buffer returning reads in any
+order, the entries (free, waiting, filled) with their share counts, the port rings, the cells out, credit
+returns of one or two credits, the copy-done events in order, the reference counts, the release queue,
+the buffer manager, and a core reset followed by the count memory clear. Handles, contexts and entries
+are symmetric, and each port has 2 credits and a ring of 2.
+
+A unit that takes a message its state does not expect stops the run with an error. These are a read
+return for an entry that is not waiting, a read of a handle that the buffer manager has got back, a
+credit return that would take a port beyond its ring depth, a copy-done event for a handle that is not
+in flight, a release of a handle that is not in use, and a cell for a port that expects none, a wrong
+cell or a cell without a credit.
+
+The model has no clock. Any eligible context can be picked, and the round robin is one of those orders.
+The share set is every eligible sibling at the same cell at the time of the pick, and lockstep waiting
+is covered by credits that arrive in any order. A core reset follows section `Reset of one clock
+domain`_. Reads in flight still return later, and credit and read returns that arrive while ``rst`` is
+high are lost. The clear ends only after every such return has arrived, which is the read latency rule
+of that section, and a second reset waits until then.
+
+Pipeline model
+--------------
+
+``egr_pipeline.m`` fires one rule per clock cycle. The inputs of the cycle are the rule's parameters: at
+most one descriptor, one read return (any outstanding tag) and one credit return. It holds the copy
+allocator's input register, the context table with age, arming and lockstep wait counters, the round-robin
+pick with its share set, the credit counters, the free list and free-entry count, the allocation register
+(``al_*`` and ``rdreq_*``), the outstanding and filled flags, the entry state with share counts, the port
+rings, the output round robin, the macro read stage, the output register with the copy-done event, the
+reference-count memory with its read-modify-write and forwarding register, and the release queue.
+``SHARE_WAIT`` is 2. Handles 0 and 1 share count word 0 and handle 2 is alone on word 1. A count read at
+the edge that writes the same word returns any count from 0 to 2 in each nibble, chosen by a separate
+rule, so a missing forward shows as a wrong release and not as an assumption.
+
+To finish in about two minutes, the queue manager keeps at most two packets in flight, and port 1 has 1
+credit and a ring of 1 while port 0 has 2 and 2. Three stages that only delay by a fixed number of cycles
+are merged into their neighbours. The model is otherwise cycle for cycle with section `Pipeline`_.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Design
+     - Pipeline model
+   * - read return input register (cycle 0) and tag check (cycle 1)
+     - one cycle, so a return is written at the end of the cycle in which it arrives
+   * - credit input register and decode
+     - the MAC side's credit return is the ``crd_inc`` pulse of the next cycle, one cycle earlier
+   * - read data register and output register
+     - one register, so a cell is at the pins in cycle 4 instead of 5
+   * - descriptor intake and group table
+     - left out, the descriptor arrives in the copy allocator's input register
+
+Checks
+------
+
+Both models check these properties, except where a row names one of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Property
+     - Check
+   * - ownership
+     - An entry is allocated only when no ring, outstanding flag, free-list slot, free pulse or macro read
+       holds it. Its share count equals the reads still to come, and a tag is not reused while its read
+       is in flight. A handle is released exactly once, and only after the end cell of its last copy has
+       left.
+   * - data
+     - Every cell at the pins carries the expected (handle, cell), with start and end flags and copy
+       count from its own entry.
+   * - order
+     - Each port receives whole packets in descriptor order.
+   * - credits
+     - The counter update never needs its limit (32 in the design, the ring depth here). In the pipeline
+       model the credits of a port plus its cells in rings, in the output pipeline, at the MAC and
+       returning equal its ring depth in every cycle.
+   * - lockstep
+     - In the pipeline model a started copy parts from a started sibling at its cell only after the
+       sibling's port has lacked a credit for ``SHARE_WAIT`` cycles. An observer counts those cycles apart
+       from the design's own counter.
+   * - release queue
+     - In the pipeline model the queue takes at most one push a cycle and never holds more than one
+       handle.
+   * - deadlock
+     - A rule stops the queue manager at any point. Every handle must then be released, and a state from
+       which nothing can move first is reported by Rumur's deadlock check. This covers a port or a copy
+       that is stuck while others still move, at the price of twice the states.
+
+Decisions
+---------
+
+The sections above leave these points open, and the models settle them as follows.
+
+* The share count is decremented in the macro read cycle (cycle 3). The entry state (start and end
+  flags, handle, copy count) is read into the read data register in the same cycle. The entry can be
+  allocated again from cycle 5, and its state is rewritten at the end of cycle 6 at the earliest, so the
+  read in cycle 3 always sees the old packet.
+* The forwarding register is used when the copy-done event of the previous cycle was on the same word.
+  An event two cycles earlier has already written the macro before the read. On every back-to-back pair
+  on one word the macro read still collides, and its undefined result must not reach anything.
+* ``rel_can_take`` is computed in the cycle from the count update stage. A registered version must use
+  ``cd_valid`` of the cycle before, which is the same event one stage earlier.
+* The wait counter counts only the cycles in which the context has a credit and a free entry and is
+  otherwise eligible.
+* Unstarted siblings at cell 0 that are armed together share their first read when both are eligible.
+* The queue manager takes the lowest idle handle of a word, because handles of one word are alike.
+* Siblings are the open contexts with the same handle, since a handle is unique while in flight.
+* A core reset is taken as a reset of the slice, so the MAC side, the queue manager and the buffer
+  manager start again with it, and no credit is in flight afterwards.
+* A lost credit is a liveness fault, so the message model finds it with the deadlock check.
+
+Results
+-------
+
+Both models pass as shipped. Each switch below restores a fault that the design review found or breaks a
+rule of section `Reset of one clock domain`_, and the model fails as expected. The figures are from ``make model`` and from
+``model/murphi/run.sh MODEL NAME=false`` on the shared build machine, seconds as Rumur reports them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 40 10 8
+
+   * - Model
+     - Switch
+     - Result
+     - States
+     - Seconds
+   * - messages
+     - as shipped
+     - no error, no deadlock
+     - 2,354,608
+     - 75
+   * - pipeline
+     - as shipped
+     - no error, no deadlock
+     - 2,560,224
+     - 133
+   * - pipeline
+     - ``FORWARD_BY_WORD`` (R1)
+     - handle released before its last copy left
+     - 60,631
+     - 3
+   * - pipeline
+     - ``LOCKSTEP`` (R2)
+     - started copies parted before the share wait ran out
+     - 1,644
+     - 0
+   * - messages
+     - ``CREDITS_SET_AT_RESET`` (R4)
+     - deadlock
+     - 11,933
+     - 0
+   * - pipeline
+     - ``EMPTY_WAITS_FOR_COPY_DONE`` (R6)
+     - release queue written twice in one cycle
+     - 9,554
+     - 1
+   * - messages
+     - ``REFCOUNT_CLEARED``
+     - handle released before its last copy left
+     - 183,359
+     - 8
+   * - messages
+     - ``RETURNS_END_IN_CLEAR``
+     - read return for an entry that is not waiting
+     - 15,942
+     - 0
+
+The counterexamples are the following, in cycles of the pipeline model where that model found them.
+Each is to become a directed case of the testbench.
+
+R1, forwarding by whole handle
+  Handle 0 has one cell for port 0, and handle 1 has one cell for ports 0 and 1. Both read before either
+  returns, and the output round robin sends handle 0 on port 0, handle 1 on port 1 and handle 1 on port 0
+  in consecutive cycles T, T+1 and T+2. The copy-done event of handle 1 in T+1 reads word 0 at the edge
+  that writes handle 0's update. The handles differ, so nothing is forwarded, and the undefined read
+  gives a count of 1, so handle 1 is released after its first copy.
+
+R2, no lockstep (``SHARE_WAIT`` = 0)
+  Handle 0 has two cells for ports 0 and 1, and port 1 has one credit left. Both copies read cell 0
+  together, which leaves port 1 without credit. In the next cycle the port 0 copy reads cell 1 alone,
+  after no wait. With ``SHARE_WAIT`` at 2 it waits two cycles, and a credit returned for port 1 in that
+  time gives one read for cell 1.
+
+R4, credits cleared at reset
+  After a core reset the counters are 0, and the MAC side's first credit return of each port arrives
+  while ``rst`` is still high and is lost. A descriptor for port 0 then opens a context that never
+  becomes eligible, and with the queue manager stopped nothing can move.
+
+R6, empty mask without the wait
+  Handle 0 has one cell for port 0. Its end cell is at the pins in cycle T, and an empty-mask descriptor
+  for handle 1 reaches the copy allocator in T+1. In T+1 the count update releases handle 0 and the
+  allocator releases handle 1, which are two writes to the release queue.
+
+Count memory not cleared
+  Handle 1 has one cell for ports 0 and 1. One copy leaves, so its count is 1, and then a core reset
+  drops the other copy. After the reset handle 1 comes again with the same mask, and its first copy-done
+  event finds the stale 1 and releases the handle after one copy.
+
+Read latency longer than the clear
+  A read is in flight at a core reset, and its return comes after the clear. Meanwhile the same handle
+  is sent again and its read takes the same tag. The old return fills the entry, and the new return
+  finds it filled. With a different handle the port would send the old packet's cell.
+
+With three packets in flight the pipeline model also passes, with 20,373,032 states in 1,129 s on two
+threads (``MODEL_LIMIT=1800 MODEL_THREADS=2 model/murphi/run.sh egr_pipeline IN_FLIGHT=3``). That run
+is too long for ``make model``.
+
+What the models leave out
+-------------------------
+
+The models leave out the register path and the fabric reset, the group table and its register access,
+the class field and the ``pfc`` pause mask, and descriptors with ``ncells`` = 0, which take the empty mask
+path. They have 2 of the 8 ports, 2 of the 32 contexts, 2 of the 128 entries, 3 of the 4,096 handles,
+2 of the 16 nibbles of a count word, at most 2 of the 32 credits and 2 of the 255 cells of a packet, and
+``SHARE_WAIT`` is 2 instead of 64. The pipeline model has no reset, which the message model covers, and
+the message model has no timing, which the pipeline model covers. Throughput is measured by the
+testbench, and not here.
