@@ -93,6 +93,6 @@ module egr_copy_alloc
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) !ga_valid || (opened & ~ga_mask) == '0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !ga_valid || (opened & ~ga_mask) == '0);
 
 endmodule

@@ -106,7 +106,7 @@ module egr_dsc_in
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) count <= 2'(DEPTH));
-  assert property (@(posedge clk) disable iff (rst) !push || count != 2'(DEPTH) || pop);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) count <= 2'(DEPTH));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !push || count != 2'(DEPTH) || pop);
 
 endmodule

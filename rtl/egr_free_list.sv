@@ -82,9 +82,9 @@ module egr_free_list
   end
 
   // invariants
-  assert property (@(posedge clk) disable iff (rst) not_empty == (count != '0));
-  assert property (@(posedge clk) disable iff (rst) count[ENTRY_W-1:0] == write_ptr - read_ptr);
-  assert property (@(posedge clk) disable iff (rst) !pop || not_empty);
-  assert property (@(posedge clk) disable iff (rst) !push || count != (ENTRY_W + 1)'(ENTRIES));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) not_empty == (count != '0));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) count[ENTRY_W-1:0] == write_ptr - read_ptr);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !pop || not_empty);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !push || count != (ENTRY_W + 1)'(ENTRIES));
 
 endmodule

@@ -151,8 +151,8 @@ module egr_group_table
 
   assign {ga_mask, ga_handle, ga_ncells, ga_class} = result[0];
 
-  assert property (@(posedge clk) disable iff (rst) count <= 2'(DEPTH));
-  assert property (@(posedge clk) disable iff (rst) !read_valid || count != 2'(DEPTH) || pop);
-  assert property (@(posedge clk) disable iff (rst) !(lookup && gt_req));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) count <= 2'(DEPTH));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !read_valid || count != 2'(DEPTH) || pop);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(lookup && gt_req));
 
 endmodule

@@ -154,7 +154,7 @@ module egr_port_out
 
   assign st_cell_out = cout_valid;
 
-  a_one_grant : assert property (@(posedge clk) disable iff (rst)
+  a_one_grant : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (grant & (grant - PORTS'(1))) == '0);
 
 endmodule

@@ -108,10 +108,10 @@ module egr_port_ring
 
   assign ready = occupied & ((head_high & group_filled) != '0);
 
-  a_no_overflow : assert property (@(posedge clk) disable iff (rst)
+  a_no_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(push && !pop && count == (PTR_W + 1)'(RING_DEPTH)));
 
-  a_pop_ready : assert property (@(posedge clk) disable iff (rst)
+  a_pop_ready : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !pop || ready);
 
 endmodule

@@ -232,22 +232,22 @@ module egr_refcount
   assign st_release = rel_valid;
 
   // invariants
-  a_no_collision0 : assert property (@(posedge clk) disable iff (rst)
+  a_no_collision0 : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(read_en[0] && write_en[0] && cd_handle[HANDLE_W-2:4] == write_addr));
 
-  a_no_collision1 : assert property (@(posedge clk) disable iff (rst)
+  a_no_collision1 : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(read_en[1] && write_en[1] && cd_handle[HANDLE_W-2:4] == write_addr));
 
-  a_no_event_in_clear : assert property (@(posedge clk) disable iff (rst)
+  a_no_event_in_clear : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !cd_valid || clear_done);
 
-  a_copies : assert property (@(posedge clk) disable iff (rst)
+  a_copies : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !cd_valid || cd_copies != '0);
 
-  a_queue_room : assert property (@(posedge clk) disable iff (rst)
+  a_queue_room : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(push && queue_valid[QUEUE-1] && !pop));
 
-  a_one_push : assert property (@(posedge clk) disable iff (rst)
+  a_one_push : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(release_done && ca_rel_valid && rel_can_take));
 
 endmodule

@@ -312,16 +312,16 @@ module egr_reorder
   end
 
   // invariants
-  a_alloc_free : assert property (@(posedge clk) disable iff (rst)
+  a_alloc_free : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !al_valid || (!outstanding[al_entry] && !filled[al_entry] && al_share != '0));
 
-  a_read_filled : assert property (@(posedge clk) disable iff (rst)
+  a_read_filled : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !rd_valid || filled[rd_entry]);
 
-  a_no_collision : assert property (@(posedge clk) disable iff (rst)
+  a_no_collision : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(write_en && rd_valid && return_tag == rd_entry));
 
-  a_share_underflow : assert property (@(posedge clk) disable iff (rst)
+  a_share_underflow : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !read_valid || read_share != '0);
 
 endmodule

@@ -148,7 +148,9 @@ module egr_sched
   logic [PORTS-1:0] run_last_q;
   logic [PORTS-1:0][CELL_W-1:0] run_ncells_q;
   logic [PORTS-1:0][HANDLE_W-1:0] run_handle_q;
-  logic [PORTS-1:0][7:0] run_wait_q;
+
+  // lockstep wait of each port's candidate
+  logic [PORTS-1:0][7:0] wait_q;
   logic [PORTS-1:0] wait_ok_q;
 
   // credits and free entries
@@ -179,7 +181,9 @@ module egr_sched
   logic [PORTS-1:0] head_armed;
   logic [PORTS-1:0] head_one;
   logic [PORTS-1:0] head_two;
-  logic [PORTS-1:0][HANDLE_W-1:0] head_handle;
+  logic [PORTS-1:0][HANDLE_W-1:0] head_handle_q;
+  logic [PORTS-1:0][HANDLE_W-1:0] second_handle;
+  logic [PORTS-1:0] head_candidate_q;
 
   always_comb begin
     for (int c = 0; c < N; c++) begin
@@ -198,17 +202,23 @@ module egr_sched
       head_one[q] = |(head_of[q] & one_cell);
       head_two[q] = |(head_of[q] & two_cells);
       second_index[q] = '0;
-      head_handle[q] = '0;
+      second_handle[q] = '0;
       for (int c = 0; c < N; c++) begin
         second_index[q] = second_index[q] | ({CTX_W{second_head[c] & port_of[c][q]}} & CTX_W'(c));
-        head_handle[q] = head_handle[q] | ({HANDLE_W{head_of[q][c]}} & handle_of[c]);
+        second_handle[q] = second_handle[q] | ({HANDLE_W{second_head[c] & port_of[c][q]}} & handle_of[c]);
       end
     end
   end
 
-  // lockstep of started siblings at the same cell
+  // Lockstep of sibling candidates at the same cell. A started candidate
+  // waits for the started siblings in step with it, and a head waits for the
+  // heads of its own packet. The sibling's head bit is the registered one of
+  // the last cycle, and head handles are kept per port, so the start order
+  // and the context select stay out of this compare.
   logic [PORTS-1:0][PORTS-1:0] in_step;
   logic [PORTS-1:0][PORTS-1:0] run_sibling;
+  logic [PORTS-1:0][PORTS-1:0] head_pair;
+  logic [PORTS-1:0][PORTS-1:0] waits_for;
   logic [PORTS-1:0] sibling_blocked;
   logic [PORTS-1:0] hold;
   logic [PORTS-1:0] held_only;
@@ -218,11 +228,15 @@ module egr_sched
 
   always_comb begin
     for (int q = 0; q < PORTS; q++) begin
-      sibling_blocked[q] = |(in_step[q] & ~credit_ok_q);
+      for (int r = 0; r < PORTS; r++) begin
+        head_pair[q][r] = q != r && has_head[q] && has_head[r] && head_handle_q[q] == head_handle_q[r];
+        waits_for[q][r] = run_q[q] ? in_step[q][r] : head_pair[q][r] & head_candidate_q[r];
+      end
+      sibling_blocked[q] = |(waits_for[q] & ~credit_ok_q);
       hold[q] = sibling_blocked[q] & wait_ok_q[q];
       go_run[q] = run_q[q] & credit_ok_q[q] & free_ok & ~hold[q];
-      go_new[q] = ~run_q[q] & credit_ok_q[q] & free_ok & head_armed[q];
-      held_only[q] = run_q[q] & credit_ok_q[q] & free_ok & hold[q];
+      go_new[q] = ~run_q[q] & credit_ok_q[q] & free_ok & head_armed[q] & ~hold[q];
+      held_only[q] = credit_ok_q[q] & free_ok & (run_q[q] | head_armed[q]) & hold[q];
     end
     go = go_run | go_new;
   end
@@ -260,7 +274,7 @@ module egr_sched
         end else if (run_q[q]) begin
           join_column[r][q] = in_step[q][r] & go_run[r];
         end else begin
-          join_column[r][q] = go_new[r] & has_head[q] & head_handle[q] == head_handle[r];
+          join_column[r][q] = go_new[r] & head_pair[q][r];
         end
       end
       taken[r] = |(win & join_column[r]);
@@ -288,7 +302,7 @@ module egr_sched
     pick_handle = '0;
     pick_cell = '0;
     for (int q = 0; q < PORTS; q++) begin
-      pick_handle = pick_handle | ({HANDLE_W{win[q]}} & (run_q[q] ? run_handle_q[q] : head_handle[q]));
+      pick_handle = pick_handle | ({HANDLE_W{win[q]}} & (run_q[q] ? run_handle_q[q] : head_handle_q[q]));
       pick_cell = pick_cell | ({CELL_W{win[q] & run_q[q]}} & run_cell_q[q]);
     end
     pick_ncells = '0;
@@ -371,8 +385,10 @@ module egr_sched
     always_ff @(posedge clk) begin
       if (ca_open && port_new[q] && head_free[q]) begin
         head_index_q[q] <= ca_ctx;
+        head_handle_q[q] <= ca_handle;
       end else if (leave[q]) begin
         head_index_q[q] <= second_index[q];
+        head_handle_q[q] <= second_handle[q];
       end
       if (leave[q]) begin
         run_index_q[q] <= head_index_q[q];
@@ -380,12 +396,33 @@ module egr_sched
     end
   end
 
-  // started context of each port
+  // started context of each port, and a head that stays the candidate
   always_ff @(posedge clk) begin
     if (rst) begin
       run_q <= '0;
+      head_candidate_q <= '0;
     end else begin
       run_q <= (run_q & ~taken) | (taken & {PORTS{~pick_last}});
+      head_candidate_q <= ~run_q & has_head & ~taken;
+    end
+  end
+
+  // A port has one candidate at a time and only issuing replaces it, so the
+  // wait of the candidate is kept per port and cleared when the port issues.
+  for (genvar q = 0; q < PORTS; q++) begin : g_wait
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        wait_q[q] <= '0;
+        wait_ok_q[q] <= 1'b0;
+      end else if (taken[q]) begin
+        wait_q[q] <= '0;
+        wait_ok_q[q] <= share_wait != '0;
+      end else if (held_only[q]) begin
+        wait_q[q] <= wait_q[q] + 1'b1;
+        wait_ok_q[q] <= wait_q[q] + 1'b1 < share_wait;
+      end else begin
+        wait_ok_q[q] <= wait_q[q] < share_wait;
+      end
     end
   end
 
@@ -398,13 +435,6 @@ module egr_sched
       if (taken[q]) begin
         run_cell_q[q] <= run_q[q] ? run_cell_q[q] + 1'b1 : CELL_W'(1);
         run_last_q[q] <= run_q[q] ? cell_after_next == {1'b0, run_ncells_q[q]} : pick_two;
-        run_wait_q[q] <= '0;
-        wait_ok_q[q] <= share_wait != '0;
-      end else if (held_only[q]) begin
-        run_wait_q[q] <= run_wait_q[q] + 1'b1;
-        wait_ok_q[q] <= run_wait_q[q] + 1'b1 < share_wait;
-      end else begin
-        wait_ok_q[q] <= run_wait_q[q] < share_wait;
       end
       if (leave[q]) begin
         run_ncells_q[q] <= pick_ncells;
@@ -603,29 +633,48 @@ module egr_sched
     first_any = eligible & ~set_below(eligible);
   end
 
-  assert property (@(posedge clk) disable iff (rst) pick == (eligible_upper != '0 ? first_upper : first_any));
-  assert property (@(posedge clk) disable iff (rst) !ca_open || ctx_free[ca_ctx]);
-  assert property (@(posedge clk) disable iff (rst) (started_q & ~open_q) == '0);
-  assert property (@(posedge clk) disable iff (rst) unstarted_q == (open_q & ~started_q));
-  assert property (@(posedge clk) disable iff (rst) (armed_q & ~open_q) == '0);
-  assert property (@(posedge clk) disable iff (rst) (pending_q & ~open_q) == '0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    pick == (eligible_upper != '0 ? first_upper : first_any));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !ca_open || ctx_free[ca_ctx]);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (started_q & ~open_q) == '0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) unstarted_q == (open_q & ~started_q));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (armed_q & ~open_q) == '0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (pending_q & ~open_q) == '0);
+
+  logic [PORTS-1:0][HANDLE_W-1:0] head_handle;
+
+  always_comb begin
+    for (int q = 0; q < PORTS; q++) begin
+      head_handle[q] = '0;
+      for (int c = 0; c < N; c++) begin
+        head_handle[q] = head_handle[q] | ({HANDLE_W{head_of[q][c]}} & handle_of[c]);
+      end
+    end
+  end
 
   for (genvar q = 0; q < PORTS; q++) begin : g_check_index
-    assert property (@(posedge clk) disable iff (rst) head_of[q] == (has_head[q] ? N'(1) << head_index_q[q] : '0));
-    assert property (@(posedge clk) disable iff (rst) (started_q & port_column[q]) == (run_q[q] ? N'(1) << run_index_q[q] : '0));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      head_of[q] == (has_head[q] ? N'(1) << head_index_q[q] : '0));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      (started_q & port_column[q]) == (run_q[q] ? N'(1) << run_index_q[q] : '0));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      !has_head[q] || head_handle_q[q] == head_handle[q]);
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      !head_candidate_q[q] || (!run_q[q] && has_head[q]));
   end
 
   for (genvar c = 0; c < N; c++) begin : g_check_context
-    assert property (@(posedge clk) disable iff (rst) head_q[c] == (unstarted_q[c] & ~|(older[c] & unstarted_q)));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      head_q[c] == (unstarted_q[c] & ~|(older[c] & unstarted_q)));
   end
 
   for (genvar q = 0; q < PORTS; q++) begin : g_check_port
-    assert property (@(posedge clk) disable iff (rst) credit_ok_q[q] == (credit_q[q] != '0));
-    assert property (@(posedge clk) disable iff (rst) credit_q[q] <= CREDIT_W'(CREDITS));
-    assert property (@(posedge clk) disable iff (rst) !taken[q] || credit_ok_q[q]);
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) credit_ok_q[q] == (credit_q[q] != '0));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) credit_q[q] <= CREDIT_W'(CREDITS));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) !taken[q] || credit_ok_q[q]);
 
     for (genvar r = 0; r < PORTS; r++) begin : g_check_pair
-      assert property (@(posedge clk) disable iff (rst)
+      assert property (@(posedge clk) disable iff (rst !== 1'b0)
         in_step[q][r] == (q != r && run_q[q] && run_q[r] && run_handle_q[q] == run_handle_q[r]
                           && run_cell_q[q] == run_cell_q[r]));
     end
