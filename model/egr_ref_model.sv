@@ -77,9 +77,13 @@ package egr_ref_model_pkg;
     int unsigned port_cells [PORTS];
     bit [3:0] error_bits;
 
-    // end cells in order, for directed cases that arrange them
+    // end cells and releases in order, for directed cases that arrange them
     longint end_time_log [$];
     int end_handle_log [$];
+    int end_port_log [$];
+    longint release_time_log [$];
+    int release_handle_log [$];
+    bit release_empty_log [$];
 
     // latency of the last cell out, from its return sample
     longint last_latency;
@@ -340,6 +344,7 @@ package egr_ref_model_pkg;
       if (expected_eop) begin
         end_time_log.push_back(now);
         end_handle_log.push_back(item.handle);
+        end_port_log.push_back(port);
         copies_left[item.handle]--;
         if (copies_left[item.handle] == 0) begin
           release_due_t due;
@@ -355,6 +360,9 @@ package egr_ref_model_pkg;
     // a copy-done release is at the pins exactly two cycles after the end cell
     function void release_seen(int handle);
       release_total++;
+      release_time_log.push_back(now);
+      release_handle_log.push_back(handle);
+      release_empty_log.push_back(state[handle] == HANDLE_DONE && empty_release[handle]);
       if (state[handle] != HANDLE_DONE) begin
         fail($sformatf("release of handle 0x%03h, which has copies left or is not in flight (state %s)", handle,
                        state[handle].name()));

@@ -197,6 +197,7 @@ module egr_tb;
   bit judge = 1'b0;
   bit quiet = 1'b0;
   bit rdreq_quiet = 1'b0;
+  bit release_credits = 1'b0;
 
   // measurements
   longint reads_seen = 0;
@@ -289,6 +290,14 @@ module egr_tb;
           rst_n = 1'b1;
           reset_end = cycle;
           reset_phase = PHASE_CLEAR;
+
+          // credit returns at edges B to B+2 meet the internal reset and are lost
+          if (release_credits) begin
+            release_credits = 1'b0;
+            u_mac.inject_credit(0, 0, 1);
+            u_mac.inject_credit(1, 0, 1);
+            u_mac.inject_credit(0, 0, 2);
+          end
         end
       end
       if (reset_phase == PHASE_CLEAR) begin
@@ -668,6 +677,10 @@ module egr_tb;
     for (int round = 0; round < 2; round++) begin
       core_reset_round(round);
     end
+    reset_credit_case();
+    stale_count_case('h123, "count memory cleared");
+    stale_count_case('h923, "count memory cleared, macro 1");
+    late_return_case();
   endtask
 
   // one core reset in mid-traffic, the register write in flight started some cycles before it
@@ -752,6 +765,101 @@ module egr_tb;
       model.fail("bench: no return of an earlier read came after the reset");
     end
     check_registers("core_reset");
+  endtask
+
+  // credit returns that meet the internal reset are lost, and the counters start at 32
+  task automatic reset_credit_case();
+    u_mac.set_all(MODE_IMMEDIATE);
+    wait_idle(2000, "credits at reset end");
+    release_credits = 1'b1;
+    start_core_reset(16);
+    wait (core_ready);
+    reg_expect(CREDITS0, 32'h2020_2020, "credits after returns at reset end");
+    reg_expect(CREDITS1, 32'h2020_2020, "credits after returns at reset end");
+    void'(send(0, 1));
+    wait_idle(500, "credits at reset end");
+    if (model.port_cells[0] != 1) begin
+      model.fail($sformatf("port 0 sent %0d cells of a one-cell packet after the core reset", model.port_cells[0]));
+    end
+    check_registers("credits at reset end");
+  endtask
+
+  // one copy of a two-copy handle has left when a core reset drops the other, and the handle comes again
+  task automatic stale_count_case(int handle, string what);
+    int blocker;
+    int ends;
+    int releases;
+    int waited;
+    u_mac.set_all(MODE_IMMEDIATE);
+    u_pbuf.hold = 1'b1;
+    blocker = send(1, 1);
+    void'(send(16, 1, handle));
+    wait_reads(2, 200, what);
+    ends = model.end_time_log.size();
+    u_pbuf.directed.push_back(u_pbuf.tag_of(handle, 0));
+    waited = 0;
+    while (model.end_time_log.size() == ends && waited < 100) begin
+      @(sampled);
+      waited++;
+    end
+    if (model.end_time_log.size() != ends + 1 || model.end_port_log[ends] != 0) begin
+      model.fail($sformatf("%s: bench expected one end cell on port 0 before the reset", what));
+    end
+    wait_cycles(4);
+    start_core_reset(16);
+    u_pbuf.hold = 1'b0;
+    wait (core_ready);
+
+    // port 1 waits behind a blocker again, so the two end cells leave far apart
+    u_pbuf.hold = 1'b1;
+    blocker = send(1, 1);
+    void'(send(16, 1, handle));
+    wait_reads(2, 200, what);
+    releases = model.release_time_log.size();
+    u_pbuf.directed.push_back(u_pbuf.tag_of(handle, 0));
+    wait_cycles(30);
+    if (model.release_time_log.size() != releases) begin
+      model.fail($sformatf("%s: handle 0x%03h released after its first copy", what, handle));
+    end
+    u_pbuf.directed.push_back(u_pbuf.tag_of(blocker, 0));
+    u_pbuf.hold = 1'b0;
+    wait_idle(500, what);
+  endtask
+
+  // reads issued up to the reset return from 10 to 100 cycles after it ends, within the clear
+  task automatic late_return_case();
+    int stale;
+    longint counted;
+    longint longest;
+    u_mac.set_all(MODE_IMMEDIATE);
+    u_pbuf.hold = 1'b1;
+    for (int p = 0; p < 8; p++) begin
+      void'(send(p, 12));
+    end
+    wait_reads(40, 400, "late returns");
+    start_core_reset(16);
+    wait (cycle >= reset_start + 5);
+    stale = u_pbuf.stale_count();
+    longest = u_pbuf.spread_stale(reset_start + reset_length + 10, reset_start + reset_length + 100);
+    if (longest >= 128) begin
+      model.fail($sformatf("bench: a return %0d cycles after its read, the packet buffer keeps under 128", longest));
+    end
+    counted = u_pbuf.stale_counted;
+    wait (core_ready);
+    u_pbuf.hold = 1'b0;
+    if (u_pbuf.stale_counted - counted != stale) begin
+      model.fail($sformatf("bench: %0d of %0d returns from before the reset came during the clear",
+                           u_pbuf.stale_counted - counted, stale));
+    end
+    for (int p = 0; p < 8; p++) begin
+      void'(send(p, 6));
+    end
+    void'(send(GROUP_ALL, 3));
+    void'(send(16, 2));
+    wait_idle(3000, "late returns");
+    $display("core_reset: %0d returns of earlier reads dropped in the clear, the latest %0d cycles after its read",
+             stale, longest);
+    check_registers("late returns");
   endtask
 
   // fabric reset alone in mid-traffic and mid-access
@@ -912,6 +1020,35 @@ module egr_tb;
     end
   endtask
 
+  // h on port 0, then h+1 on port 1 and on port 0, in consecutive cycles
+  task automatic forward_order_case(int handle, string what);
+    int first;
+    int releases;
+    longint start;
+    first = model.end_time_log.size();
+    releases = model.release_time_log.size();
+    forward_case('{handle, handle + 1}, '{0, 16}, what);
+    if (model.end_time_log.size() - first != 3) begin
+      return;
+    end
+    start = model.end_time_log[first];
+    if (model.end_port_log[first] != 0 || model.end_port_log[first + 1] != 1 || model.end_port_log[first + 2] != 0 ||
+        model.end_handle_log[first] != handle || model.end_handle_log[first + 1] != handle + 1 ||
+        model.end_handle_log[first + 2] != handle + 1) begin
+      model.fail($sformatf("%s: end cells 0x%03h on %0d, 0x%03h on %0d, 0x%03h on %0d, expected %0s", what,
+                           model.end_handle_log[first], model.end_port_log[first],
+                           model.end_handle_log[first + 1], model.end_port_log[first + 1],
+                           model.end_handle_log[first + 2], model.end_port_log[first + 2],
+                           $sformatf("0x%03h on 0, 0x%03h on 1 and 0", handle, handle + 1)));
+    end
+    if (model.release_time_log.size() - releases != 2 || model.release_handle_log[releases] != handle ||
+        model.release_time_log[releases] != start + 2 || model.release_handle_log[releases + 1] != handle + 1 ||
+        model.release_time_log[releases + 1] != start + 4) begin
+      model.fail($sformatf("%s: %0d releases after the end cells at T = %0d, expected 0x%03h at T+2 and 0x%03h at T+4",
+                           what, model.release_time_log.size() - releases, start, handle, handle + 1));
+    end
+  endtask
+
   task automatic test_refcount_forward();
     int handles [$];
     int groups [$];
@@ -951,12 +1088,42 @@ module egr_tb;
       stored_case('{'h7f5}, 'hff5, "stored count, same word index on the other macro");
       stored_case('{'hff6}, 'h7f6, "stored count, same word index on the other macro");
       stored_case('{'h2a1, 'h2a3}, 'h2a0, "stored count in a forwarded word");
+      forward_order_case('h0c4, "h on port 0, then h+1 on ports 1 and 0");
+      forward_order_case('h8c4, "h on port 0, then h+1 on ports 1 and 0, macro 1");
+      forward_order_case('h03e, "h on port 0, then h+1 on ports 1 and 0, last nibbles");
     end
     check_registers("refcount_forward");
   endtask
 
+  // one-cell unicast on the first ports, returned in consecutive cycles, and empty-mask descriptors
+  // offered a given number of cycles after the first return
+  task automatic empty_align_case(int ports, int empties, int offset);
+    int handles [$];
+    u_pbuf.hold = 1'b1;
+    for (int p = 0; p < ports; p++) begin
+      handles.push_back(send(p, 1));
+    end
+    wait_reads(ports, 200, "empty mask alignment");
+    while (u_qm.queue.size() != 0) begin
+      @(sampled);
+    end
+    u_qm.paused = 1'b1;
+    for (int i = 0; i < empties; i++) begin
+      void'(send(GROUP_EMPTY, 1));
+    end
+    foreach (handles[i]) begin
+      u_pbuf.directed.push_back(u_pbuf.tag_of(handles[i], 0));
+    end
+    wait_cycles(offset);
+    u_qm.paused = 1'b0;
+    u_pbuf.hold = 1'b0;
+    wait_idle(500, "empty mask alignment");
+  endtask
+
   // empty masks and zero lengths between copy-done releases
   task automatic test_empty_mask();
+    int first;
+    int behind;
     standard_groups();
     u_mac.set_all(MODE_IMMEDIATE);
     u_pbuf.latency_min = 16;
@@ -979,6 +1146,26 @@ module egr_tb;
         endcase
       end
       wait_idle(3000, "empty_mask");
+    end
+
+    // every alignment of an empty mask with one copy-done release, then with a burst of them
+    first = model.release_time_log.size();
+    for (int offset = 0; offset < 12; offset++) begin
+      empty_align_case(1, 1, offset);
+    end
+    for (int offset = 0; offset < 16; offset++) begin
+      empty_align_case(8, 4, offset);
+    end
+    behind = 0;
+    for (int i = first + 1; i < model.release_time_log.size(); i++) begin
+      if (model.release_empty_log[i] && !model.release_empty_log[i - 1] &&
+          model.release_time_log[i] == model.release_time_log[i - 1] + 1) begin
+        behind++;
+      end
+    end
+    $display("empty_mask: %0d empty-mask releases right behind a copy-done release", behind);
+    if (behind == 0) begin
+      model.fail("bench: no empty-mask release came right behind a copy-done release");
     end
     check_registers("empty_mask");
   endtask
@@ -1075,6 +1262,102 @@ module egr_tb;
     check_registers("group_access");
   endtask
 
+  // a port whose MAC holds its credits is left with count of them once its unicast cells are out
+  task automatic leave_credits(int port, int count, string what);
+    int cells;
+    int waited;
+    u_mac.set_mode(port, MODE_HOLD);
+    cells = u_mac.credit_view[port] - count;
+    if (cells > 0) begin
+      void'(send(port, cells));
+    end else if (cells < 0) begin
+      u_mac.return_held(port, -cells);
+    end
+    waited = 0;
+    while ((u_qm.queue.size() != 0 || model.port_queue[port].size() != 0 || !u_mac.settled()) && waited < 2000) begin
+      @(sampled);
+      waited++;
+    end
+    wait_cycles(8);
+    if (u_mac.credit_view[port] != count) begin
+      model.fail($sformatf("%s: bench left port %0d with %0d credits, %0d wanted", what, port, u_mac.credit_view[port],
+                           count));
+    end
+  endtask
+
+  task automatic wait_cells_out(int timeout, string what);
+    int waited;
+    waited = 0;
+    while (model.cells_expected() != 0 || u_qm.queue.size() != 0) begin
+      @(sampled);
+      waited++;
+      if (waited > timeout) begin
+        model.fail($sformatf("%s: cells still expected after %0d cycles", what, timeout));
+        model.report_pending();
+        finish_run();
+      end
+    end
+  endtask
+
+  // two copies of two cells on ports 0 and 1, port 1 with one credit: the shared read of cell 0 leaves it
+  // without, and its credit comes back 20 cycles later
+  task automatic lockstep_case(int share_wait, string what);
+    int handle;
+    int waited;
+    int expected;
+    longint start_reads;
+    reg_write(CONFIG, share_wait);
+    leave_credits(1, 1, what);
+    start_reads = model.read_total;
+    handle = send(16, 2);
+    waited = 0;
+    while (!model.read_count.exists(model.key_of(handle, 0)) && waited < 500) begin
+      @(sampled);
+      waited++;
+    end
+    wait_cycles(20);
+    if (share_wait == 0 && !model.read_count.exists(model.key_of(handle, 1))) begin
+      model.fail($sformatf("%s: port 0 did not read cell 1 alone while port 1 had no credit", what));
+    end
+    if (share_wait != 0 && model.read_count.exists(model.key_of(handle, 1))) begin
+      model.fail($sformatf("%s: port 0 read cell 1 alone within the share wait of %0d", what, share_wait));
+    end
+    u_mac.return_held(1, 1);
+    wait_cells_out(1000, what);
+    expected = share_wait == 0 ? 3 : 2;
+    if (model.read_total - start_reads != expected) begin
+      model.fail($sformatf("%s: %0d reads for two cells on two ports, %0d expected", what,
+                           model.read_total - start_reads, expected));
+    end
+    if (model.read_count[model.key_of(handle, 0)] != 1) begin
+      model.fail($sformatf("%s: cell 0 read %0d times, once expected", what,
+                           model.read_count[model.key_of(handle, 0)]));
+    end
+  endtask
+
+  // two copies of one cell whose ports both have no credit when they are armed, the credits come back
+  // a few cycles apart
+  task automatic first_cell_case(int early_port, string what);
+    int handle;
+    longint start_reads;
+    leave_credits(0, 0, what);
+    leave_credits(1, 0, what);
+    start_reads = model.read_total;
+    handle = send(16, 1);
+    wait_cycles(30);
+    if (model.read_total != start_reads) begin
+      model.fail($sformatf("%s: read issued with both ports out of credits", what));
+    end
+    u_mac.return_held(early_port, 1);
+    wait_cycles(6);
+    u_mac.return_held(1 - early_port, 1);
+    wait_cells_out(1000, what);
+    if (model.read_total - start_reads != 1) begin
+      model.fail($sformatf("%s: cell 0 read %0d times for two copies, once expected", what,
+                           model.read_total - start_reads));
+    end
+  endtask
+
   // limits: credits of one port, all contexts, 255-cell packets
   task automatic test_limits();
     longint reads_before;
@@ -1121,6 +1404,17 @@ module egr_tb;
       model.fail($sformatf("read request %0d cycles after the credit return, expected 4", cycle - credit_cycle));
     end
     u_mac.set_mode(2, MODE_IMMEDIATE);
+    wait_idle(3000, "limits");
+
+    // lockstep at cell 1 with one port short of a credit, and at cell 0 with both ports short
+    u_mac.set_mode(0, MODE_HOLD);
+    lockstep_case(64, "lockstep, share wait 64");
+    lockstep_case(0, "lockstep, share wait 0");
+    reg_write(CONFIG, 32'd64);
+    first_cell_case(0, "first cell, credits to port 0 first");
+    first_cell_case(1, "first cell, credits to port 1 first");
+    u_mac.set_mode(0, MODE_IMMEDIATE);
+    u_mac.set_mode(1, MODE_IMMEDIATE);
     wait_idle(3000, "limits");
 
     // every entry and every context taken, with returns held back: a packet on each port uses the 128 entries,

@@ -16,6 +16,7 @@ module egr_tb_pbuf (
     int tag;
     int handle;
     int cell_index;
+    longint requested;
     longint due;
     bit [511:0] data;
     bit stale;
@@ -158,6 +159,7 @@ module egr_tb_pbuf (
     item.tag = rdreq_tag;
     item.handle = rdreq_handle;
     item.cell_index = rdreq_cell;
+    item.requested = now;
     item.due = now + $urandom_range(latency_max, latency_min);
     item.data = model.cell_data(rdreq_handle, rdreq_cell);
     item.stale = 1'b0;
@@ -174,6 +176,43 @@ module egr_tb_pbuf (
       outstanding[i] = 1'b0;
     end
     directed.delete();
+  endfunction
+
+  // returns of reads from before a core reset, spread from first to last in request order; gives the
+  // longest latency that results
+  function automatic longint spread_stale(longint first, longint last);
+    int count;
+    int index;
+    longint longest;
+    count = 0;
+    foreach (pending[i]) begin
+      if (pending[i].stale) begin
+        count++;
+      end
+    end
+    index = 0;
+    longest = 0;
+    foreach (pending[i]) begin
+      if (pending[i].stale) begin
+        pending[i].due = first + (count > 1 ? (last - first) * index / (count - 1) : 0);
+        if (pending[i].due - pending[i].requested > longest) begin
+          longest = pending[i].due - pending[i].requested;
+        end
+        index++;
+      end
+    end
+    return longest;
+  endfunction
+
+  function automatic int stale_count();
+    int total;
+    total = 0;
+    foreach (pending[i]) begin
+      if (pending[i].stale) begin
+        total++;
+      end
+    end
+    return total;
   endfunction
 
   function automatic int tag_of(int handle, int cell_index);
