@@ -469,8 +469,10 @@ At 2:1 this gives a core of about 189 x 95 um. The ``pfc`` drop adds about 550 u
 7,350 / 14,800 = 49.7% in the same outline, 0.3 points under its 50%. Sign-off's ``utilisation_pct`` figure
 counts the macros and reads about 55% for the same layout. It is not the target figure.
 
-The estimate is recomputed from the first synthesis, and the outline is frozen at base RTL freeze. The
-final figures, which the floorplan scripts and the floorplan check take, are:
+The estimate was recomputed from the first synthesis (run records S1 and P1). With 48 contexts the
+synthesized cells take 10,447 um², and 8,333 um² once the flip-flops are counted as their scan twins and
+the netlist is mapped for placement, against 6,800 in the estimate. The outline that the floorplan
+scripts and the floorplan check take is below. It is frozen at base RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -478,17 +480,21 @@ final figures, which the floorplan scripts and the floorplan check take, are:
 
    * - Quantity
      - Value
+   * - die width and height
+     - 209.52 x 104.76 um (2:1)
    * - core width and height
-     - set at the first synthesis
-   * - die margin around the core
-     - set at the first synthesis
+     - 207.36 x 102.60 um, 1.08 um inside the die
+   * - core less the macros
+     - 21,275 - 3,160 = 18,115 um²
    * - ``base`` utilization at that outline
-     - set at the first synthesis
+     - 8,333 / 18,115 = 46.0%
+   * - ``pfc`` at 8% more logic
+     - about 9,000 / 18,115 = 49.7%
 
 Regions
 -------
 
-The long side runs west to east, as the data does. The numbers below are for the 189 x 95 um estimate.
+The long side runs west to east, as the data does.
 
 .. list-table::
    :header-rows: 1
@@ -513,11 +519,11 @@ The long side runs west to east, as the data does. The numbers below are for the
    * - south
      - AHB slave and register block to the west, reset synchronizers, scan ports to the east.
 
-The reorder block is 2 x (8.36 + 10 + 8.36) + 20 = 73.4 um wide and is centered, which leaves about 58 um
-on each side for the west and east logic. Each macro row is 33.6 um high, so the middle band between the
-north and south rows is 95 - 2 x 33.6 = 27.8 um. Macros are placed only in R0 or MY, on the placement
-grid, with a keep-out halo. Rows in the 10 um channels are too short for automatic tap insertion, so the
-floorplan script places the taps there itself.
+The reorder block is 2 x (8.36 + 10 + 8.36) + 20 = 73.4 um wide and starts 67 um from the core's west
+edge, which leaves about 67 um on each side for the west and east logic. Each macro row is 33.6 um high,
+so the middle band between the north and south rows is 102.6 - 2 x 33.6 = 35.4 um. Macros are placed
+only in R0 or MY, on the placement grid, with a keep-out halo. Rows in the 10 um channels are too short
+for automatic tap insertion, so the floorplan script places the taps there itself.
 
 Pins
 ----

@@ -11,4 +11,6 @@ read_def $build_dir/$stage.def
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
-save_image -area [list 0 0 $die_width $die_height] -resolution 0.1 [file normalize $build_dir/$stage.png]
+# about 800 pixels across the die
+set resolution [expr {$die_width / 800.0}]
+save_image -area [list 0 0 $die_width $die_height] -resolution $resolution [file normalize $build_dir/$stage.png]

@@ -1,0 +1,8 @@
+run,rtl,stage,contexts,logic_cells,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,notes
+S1-24,trial,synthesis,24,33215,,,,,,8654,pick loop met by synthesis estimate
+S1-32,trial,synthesis,32,35907,,,,,,9087,first synthesis of the full RTL
+S1-40,trial,synthesis,40,39928,,,,,,9659,
+S1-44,trial,synthesis,44,42158,,,,,,9959,
+S1-48,trial,synthesis,48,44185,,,,,,10305,chosen
+P0-32,trial,placement,32,35907,54.8,0,,,,10544,"first placement, old die 192.78 x 96.39 um"
+P1,254bce5,placement,48,45201,43.8,0,,trial route 111% peak,,12152,die 209.52 x 104.76 um; utilization 46.00%
