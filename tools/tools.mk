@@ -39,6 +39,9 @@ PNR_SCRIPT = EGR_BUILD=$(B) EGR_THREADS=$(EGR_THREADS) EGR_SDC_FUNC=$(SDC_FUNC) 
 SIM = poppy sim
 SIM_VERILATE = poppy verilate
 
+# four-state simulation of a file list, cells without timing: $(1) file list, $(2) top, $(3) plusargs
+SIMULATE = $(SIM) -nospecify --threads $(SIM_THREADS) -f $(1) --top $(2) $(3)
+
 # equivalence job and the scan hold of the placed netlist
 EQUIV_JOB = tools/eqcheck.yaml
 EQUIV_SCAN_HOLD = constants: {scan_en: 0}
