@@ -13,7 +13,7 @@ STAGES = floorplan place cts groute route finish
 FLOW_SHARED = $(filter-out $(STAGES:%=flow/%.tcl),$(sort $(shell find flow -type f 2>/dev/null)))
 
 .PHONY: synth floorplan place cts groute route finish equiv equiv-synth bench model signoff clean \
-  check-floorplan check-stages picture
+  check-floorplan check-stages check-scan check-reset check-slvt picture
 
 # build/ may be a link to a cache folder that does not exist yet
 $(B)/logs:
@@ -67,6 +67,30 @@ check-floorplan: place
 
 check-stages: place
 	$(PNR_SCRIPT) tests/cases/flow_checks_bad.tcl
+
+# scan shift, reset and SLVT share on the placed design, and each check on its bad case
+DFT = build/dft
+SIM_THREADS ?= 4
+CELL_MODELS = $(ASAP7)/verilog/stdcell
+
+check-scan: place
+	python3 scripts/scan_shift.py $(B)/2_place.v --cells $(CELL_MODELS) --work $(DFT)/scan --write-chains $(DFT)/scan/chains.txt
+	sh tests/cases/scan_shift_bad.sh $(B)/2_place.v $(DFT)/scan/chains.txt $(CELL_MODELS) $(DFT)/scan_bad
+
+check-reset: place
+	python3 scripts/reset_check.py --cells $(CELL_MODELS) --work $(DFT)/reset
+	python3 scripts/reset_check.py --cells $(CELL_MODELS) --work $(DFT)/reset_netlist --netlist $(B)/2_place.v
+	sh tests/cases/reset_check_bad.sh $(CELL_MODELS) $(DFT)/reset_bad
+
+check-slvt: place
+	python3 scripts/slvt_share.py $(B)/2_place.def
+	python3 scripts/slvt_share.py $(B)/2_place.v
+	sh tests/cases/slvt_share_bad.sh $(B)/2_place.v $(DFT)/slvt_bad
+
+# one simulation for the scripts above: file list, top, plusargs and log
+.PHONY: sim-run
+sim-run:
+	$(call SIMULATE,$(SIM_LIST),$(SIM_TOP),$(SIM_ARGS)) > $(SIM_LOG) 2>&1
 
 # layout picture of a stage, small enough for the README
 PICTURE_STAGE ?= 2_place
