@@ -84,8 +84,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/egr_func.sdc",
-      "constraints/egr_shift.sdc"
+      "constraints/egr_func.sdc"
     ]
   },
   "goal": {
