@@ -681,6 +681,53 @@ module egr_tb;
     stale_count_case('h123, "count memory cleared");
     stale_count_case('h923, "count memory cleared, macro 1");
     late_return_case();
+    reset_at_ack_case();
+  endtask
+
+  // a register access with a core reset started offset cycles after it
+  task automatic reset_in_access(int offset, bit write, output bit error);
+    bit [31:0] data;
+    fork
+      u_ahb.access(write, CONFIG, 32'h40 + offset, 3'b010, data, error);
+      begin
+        wait_cycles(offset);
+        start_core_reset(16);
+      end
+    join
+    if (!write && !error && data !== 32'd64) begin
+      model.fail($sformatf("CONFIG read 0x%08h as a core reset began, 64 expected", data));
+    end
+    wait (core_ready);
+    reg_expect(CONFIG, 32'd64, "CONFIG after a core reset at the acknowledge");
+  endtask
+
+  // Core resets swept across a register access. A reset started with the access or one cycle later reaches
+  // the core before the request, so the access must end with ERROR. Offsets around the first OKAY are taken
+  // again, because there the slave can see the acknowledge and the reset in one cycle.
+  task automatic reset_at_ack_case();
+    bit error;
+    int boundary;
+    u_mac.set_all(MODE_IMMEDIATE);
+    wait_idle(2000, "reset at the acknowledge");
+    boundary = -1;
+    for (int offset = 0; offset < 24 && boundary < 0; offset++) begin
+      reset_in_access(offset, offset[0], error);
+      if (!error && offset < 2) begin
+        model.fail($sformatf("%s with a core reset started %0d cycles after it ended with OKAY",
+                             offset[0] ? "write" : "read", offset));
+      end else if (!error) begin
+        boundary = offset;
+      end
+    end
+    if (boundary < 0) begin
+      model.fail("bench: no access in the reset sweep ended with OKAY");
+      return;
+    end
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int offset = boundary - 2; offset <= boundary + 1; offset++) begin
+        reset_in_access(offset, pass[0] ^ offset[0], error);
+      end
+    end
   endtask
 
   // one core reset in mid-traffic, the register write in flight started some cycles before it
@@ -1299,17 +1346,17 @@ module egr_tb;
     end
   endtask
 
-  // two copies of two cells on ports 0 and 1, port 1 with one credit: the shared read of cell 0 leaves it
-  // without, and its credit comes back 20 cycles later
-  task automatic lockstep_case(int share_wait, string what);
+  // two copies of two cells on the two ports of a pair group, the blocked one with one credit: the shared
+  // read of cell 0 leaves it without, and its credit comes back 20 cycles later
+  task automatic lockstep_case(int share_wait, int group, int blocked, string what);
     int handle;
     int waited;
     int expected;
     longint start_reads;
     reg_write(CONFIG, share_wait);
-    leave_credits(1, 1, what);
+    leave_credits(blocked, 1, what);
     start_reads = model.read_total;
-    handle = send(16, 2);
+    handle = send(group, 2);
     waited = 0;
     while (!model.read_count.exists(model.key_of(handle, 0)) && waited < 500) begin
       @(sampled);
@@ -1317,12 +1364,12 @@ module egr_tb;
     end
     wait_cycles(20);
     if (share_wait == 0 && !model.read_count.exists(model.key_of(handle, 1))) begin
-      model.fail($sformatf("%s: port 0 did not read cell 1 alone while port 1 had no credit", what));
+      model.fail($sformatf("%s: cell 1 not read alone while port %0d had no credit", what, blocked));
     end
     if (share_wait != 0 && model.read_count.exists(model.key_of(handle, 1))) begin
-      model.fail($sformatf("%s: port 0 read cell 1 alone within the share wait of %0d", what, share_wait));
+      model.fail($sformatf("%s: cell 1 read alone within the share wait of %0d", what, share_wait));
     end
-    u_mac.return_held(1, 1);
+    u_mac.return_held(blocked, 1);
     wait_cells_out(1000, what);
     expected = share_wait == 0 ? 3 : 2;
     if (model.read_total - start_reads != expected) begin
@@ -1356,6 +1403,102 @@ module egr_tb;
       model.fail($sformatf("%s: cell 0 read %0d times for two copies, once expected", what,
                            model.read_total - start_reads));
     end
+  endtask
+
+  // A port stopped without credit at cell 1 of a two-cell packet, while packets whose handles differ from
+  // its handle in one bit start on the neighbour port. They are not its siblings, so none waits for it,
+  // and none shares a read with it once its credit is back.
+  task automatic neighbour_start_case(int stuck, int handle, string what);
+    int other;
+    int variant;
+    int waited;
+    other = stuck ^ 1;
+    leave_credits(stuck, 1, what);
+    void'(send(stuck, 2, handle));
+    waited = 0;
+    while (!model.read_count.exists(model.key_of(handle, 0)) && waited < 200) begin
+      @(sampled);
+      waited++;
+    end
+    wait_cycles(4);
+    for (int b = 0; b < 12; b++) begin
+      variant = handle ^ (1 << b);
+      void'(send(other, 3, variant));
+      waited = 0;
+      while ((u_qm.queue.size() != 0 || !model.read_count.exists(model.key_of(variant, 2))) && waited < 40) begin
+        @(sampled);
+        waited++;
+      end
+      if (!model.read_count.exists(model.key_of(variant, 2))) begin
+        model.fail($sformatf("%s: handle 0x%03h on port %0d not read within 40 cycles beside 0x%03h", what, variant,
+                             other, handle));
+      end
+    end
+    u_mac.return_held(stuck, 1);
+    wait_cells_out(1000, what);
+    if (model.read_count[model.key_of(handle, 1)] != 1) begin
+      model.fail($sformatf("%s: cell 1 of 0x%03h read %0d times", what, handle,
+                           model.read_count[model.key_of(handle, 1)]));
+    end
+    u_mac.set_mode(stuck, MODE_IMMEDIATE);
+    wait_idle(1000, what);
+  endtask
+
+  // Unicast copies that wait on ports without credit fill the contexts, so that a packet of port 0 opens in
+  // context high after one in context low + 1, and a later packet of port 0 reuses context low once a copy
+  // of port 3 has left it. One more open follows. Port 0 must then start its packets in descriptor order.
+  task automatic reused_context_case(int low, int high, string what);
+    int filler;
+    int waited;
+    filler = 12'ha00;
+    leave_credits(0, 0, what);
+    leave_credits(1, 0, what);
+    leave_credits(3, 0, what);
+    for (int i = 0; i <= high; i++) begin
+      if (i == low) begin
+        void'(send(3, 1, 12'hac0));
+      end else if (i == low + 1) begin
+        void'(send(0, 1, 12'hac4));
+      end else if (i == high) begin
+        void'(send(0, 2, 12'hac5));
+      end else begin
+        void'(send(1, 1, filler++));
+      end
+    end
+    waited = 0;
+    while (u_qm.queue.size() != 0 && waited < 400) begin
+      @(sampled);
+      waited++;
+    end
+    wait_cycles(10);
+    u_mac.return_held(3, 1);
+    waited = 0;
+    while (!model.read_count.exists(model.key_of(12'hac0, 0)) && waited < 200) begin
+      @(sampled);
+      waited++;
+    end
+    wait_cycles(4);
+
+    // 0xac5 | 0xac6 is never in flight
+    void'(send(0, 2, 12'hac6));
+    void'(send(1, 1, filler++));
+    waited = 0;
+    while (u_qm.queue.size() != 0 && waited < 200) begin
+      @(sampled);
+      waited++;
+    end
+    wait_cycles(10);
+    u_mac.return_held(0, 5);
+    waited = 0;
+    while (model.port_queue[0].size() != 0 && waited < 400) begin
+      @(sampled);
+      waited++;
+    end
+    if (model.port_queue[0].size() != 0) begin
+      model.fail($sformatf("%s: port 0 still expects %0d cells", what, model.port_queue[0].size()));
+    end
+    u_mac.set_all(MODE_IMMEDIATE);
+    wait_idle(3000, what);
   endtask
 
   // limits: credits of one port, all contexts, 255-cell packets
@@ -1408,14 +1551,28 @@ module egr_tb;
 
     // lockstep at cell 1 with one port short of a credit, and at cell 0 with both ports short
     u_mac.set_mode(0, MODE_HOLD);
-    lockstep_case(64, "lockstep, share wait 64");
-    lockstep_case(0, "lockstep, share wait 0");
+    lockstep_case(64, 16, 1, "lockstep, share wait 64");
+    lockstep_case(0, 16, 1, "lockstep, share wait 0");
     reg_write(CONFIG, 32'd64);
     first_cell_case(0, "first cell, credits to port 0 first");
     first_cell_case(1, "first cell, credits to port 1 first");
     u_mac.set_mode(0, MODE_IMMEDIATE);
     u_mac.set_mode(1, MODE_IMMEDIATE);
     wait_idle(3000, "limits");
+
+    // every port waits once for its pair sibling without a credit
+    for (int port = 0; port < 8; port++) begin
+      lockstep_case(64, 16 + port / 2, port ^ 1, $sformatf("lockstep, port %0d waits for port %0d", port, port ^ 1));
+      u_mac.set_mode(port ^ 1, MODE_IMMEDIATE);
+      wait_idle(1000, "limits");
+    end
+
+    // unrelated packets beside a port stopped in a packet, and a reused context younger than its neighbours
+    for (int port = 0; port < 8; port++) begin
+      neighbour_start_case(port, 12'h2c0 + 12'(port), $sformatf("packets beside port %0d stopped at cell 1", port));
+    end
+    reused_context_case(35, 39, "context 35 reused behind context 39");
+    reused_context_case(4, 46, "context 4 reused behind context 46");
 
     // every entry and every context taken, with returns held back: a packet on each port uses the 128 entries,
     // and eight-copy packets of 255 cells and shorter ones wait behind them
