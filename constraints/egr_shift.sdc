@@ -66,8 +66,8 @@ set async_bound 853
 # rst_n joins clk at the synchronizer's first stage, so that stage is a clocked endpoint; the bound below times it
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 set_input_delay {*}$core -max $core_budget [get_ports rst_n]
-# rst_n is asserted asynchronously at the pin and reaches only the reset synchronizer, so it gets a bound instead of a budget
-set_max_delay $async_bound -ignore_clock_latency -from [get_ports rst_n]
+# rst_n is asserted asynchronously at the pin and reaches only the reset synchronizer; its bound counts from the end of the shift budget above
+set_max_delay [expr {$core_budget + $async_bound}] -ignore_clock_latency -from [get_ports rst_n]
 # no hold check on rst_n, because the synchronizer takes it at any time
 set_false_path -hold -from [get_ports rst_n]
 
