@@ -258,9 +258,12 @@ proc check_tap_reach {reach} {
 
 # power grid
 
+# A bump is a pad over the M9 straps, and its net is fed at points spaced along every strap of that net that
+# runs under the pad. The points are also kept in bump_points(NET) as {x y} pairs.
 proc write_bumps {file} {
-  global bump_origin bump_pitch core_lx core_ly core_ux core_uy
+  global bump_origin bump_pitch bump_pad bump_point_step core_lx core_ly core_ux core_uy bump_points
   set block [ord::get_db_block]
+  set half [expr {$bump_pad / 2.0}]
   set out [open $file w]
   foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
@@ -268,30 +271,41 @@ proc write_bumps {file} {
     foreach swire [$net getSWires] {
       foreach wire [$swire getWires] {
         if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M9"} {
-          lappend straps $wire
+          lappend straps [list [um [$wire xMin]] [um [$wire yMin]] [um [$wire xMax]] [um [$wire yMax]]]
         }
       }
     }
     set points {}
+    set bump_points($net_name) {}
+    set bumps 0
     lassign $bump_origin($net_name) x0 y0
     set x0 [expr {$x0 + ceil(($core_lx - $x0) / $bump_pitch) * $bump_pitch}]
     set y0 [expr {$y0 + ceil(($core_ly - $y0) / $bump_pitch) * $bump_pitch}]
     for {set x $x0} {$x <= $core_ux} {set x [expr {$x + $bump_pitch}]} {
       for {set y $y0} {$y <= $core_uy} {set y [expr {$y + $bump_pitch}]} {
         set found 0
-        foreach wire $straps {
-          if {[dbu $x] >= [$wire xMin] && [dbu $x] <= [$wire xMax] && [dbu $y] >= [$wire yMin] && [dbu $y] <= [$wire yMax]} {
-            set found 1
+        foreach strap $straps {
+          lassign $strap left bottom right top
+          set middle [expr {($left + $right) / 2.0}]
+          if {$middle < $x - $half || $middle > $x + $half} {
+            continue
+          }
+          for {set point [expr {$y - $half + $bump_point_step / 2.0}]} {$point < $y + $half} {set point [expr {$point + $bump_point_step}]} {
+            if {$point >= $bottom && $point <= $top} {
+              lappend points [format {["M9", %.3f, %.3f]} $middle $point]
+              lappend bump_points($net_name) [list $middle $point]
+              incr found
+            }
           }
         }
-        if {!$found} {
-          error "bump $net_name at $x $y is on no M9 strap of its net"
+        if {$found == 0} {
+          error "bump $net_name at $x $y has no M9 strap of its net under it"
         }
-        lappend points [format {["M9", %.3f, %.3f]} $x $y]
+        incr bumps
       }
     }
     puts $out "$net_name = \[[join $points {, }]\]"
-    puts "bumps: [llength $points] on $net_name"
+    puts "bumps: $bumps on $net_name, fed at [llength $points] points"
   }
   close $out
 }
@@ -389,4 +403,354 @@ proc report_loop {name pattern file} {
   }
   set stages [regexp -all -line {^\s+\d+\s+[\d.]+\s+[\d.]+\s+[\d.]+\s+[\d.]+ [v^] } $text]
   puts "$name: slack $slack, $stages stages from $start to $end"
+}
+
+# clock tree
+
+proc macro_clock_iterms {terms} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] in $terms} {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+
+proc iterm_pin {iterm} {
+  get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc iterm_center {iterm} {
+  set box [$iterm getBBox]
+  list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc mean_register_arrival {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[get_property [get_property $pin instance] ref_name] in $::macro_masters} {
+      continue
+    }
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  expr {$sum / $count}
+}
+
+# inputs of the tree's buffers that no clock gate lies ahead of, on nets driven by a buffer of at least the
+# given strength: net, x, y and arrival
+proc ungated_taps {port strength} {
+  set taps {}
+  set queue [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    set strong 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT" && [regexp {^BUFx(\d+)} [[[$iterm getInst] getMaster] getName]  -> drive]} {
+        set strong [expr {$drive >= $strength}]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getIoType] ne "INPUT" || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      if {$strong} {
+        set box [$inst getBBox]
+        set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+        lappend taps [list $net $x $y [get_property [get_pins [$inst getName]/A] arrival_max_rise]]
+      }
+      set next [[$inst findITerm Y] getNet]
+      if {$next ne "NULL"} {
+        lappend queue $next
+      }
+    }
+  }
+  return $taps
+}
+
+# the tap within reach, on a net that no other macro uses, whose arrival with the given delay added comes
+# nearest the target
+proc nearest_tap {taps x y reach delay target used} {
+  set best ""
+  set best_cost 1e9
+  foreach tap $taps {
+    lassign $tap net tap_x tap_y arrival
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    if {$distance > $reach || $net in $used} {
+      continue
+    }
+    set cost [expr {abs($arrival + $delay - $target) + 0.1 * $distance}]
+    if {$cost < $best_cost} {
+      set best $tap
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+proc macro_arrival {pins} {
+  set arrival 0.0
+  foreach iterm $pins {
+    set arrival [expr {max($arrival, [get_property [iterm_pin $iterm] arrival_max_rise])}]
+  }
+  return $arrival
+}
+
+# the best tap within reach, or within twice and four times the reach where that misses the target by more
+# than the tolerance
+proc choose_tap {taps x y reach delay target used tolerance} {
+  set best ""
+  for {set range $reach} {$range <= 4 * $reach} {set range [expr {2 * $range}]} {
+    set tap [nearest_tap $taps $x $y $range $delay $target $used]
+    if {$tap ne ""} {
+      set best $tap
+      if {abs([lindex $tap 3] + $delay - $target) <= $tolerance} {
+        break
+      }
+    }
+  }
+  return $best
+}
+
+# Each macro gets a buffer of its own beside its clock pins, fed from an ungated tree net whose arrival puts
+# those pins the lead ahead of the registers' mean.
+proc hang_macro_clocks {iterms port lead cell reach strength} {
+  set block [ord::get_db_block]
+  set target [expr {[mean_register_arrival $port] - $lead}]
+  set taps [ungated_taps $port $strength]
+  set groups [dict create]
+  foreach iterm $iterms {
+    dict lappend groups [[$iterm getInst] getName] $iterm
+  }
+  set hung [dict create]
+  set used {}
+  dict for {name pins} $groups {
+    lassign [iterm_center [lindex $pins 0]] x y
+    set tap [choose_tap $taps $x $y $reach 25.0 $target $used 10.0]
+    if {$tap eq ""} {
+      error "no ungated tree net within [expr {4 * $reach}] um of $name"
+    }
+    lappend used [lindex $tap 0]
+    foreach iterm $pins {
+      $iterm connect [lindex $tap 0]
+    }
+    set box [[lindex $pins 0] getInst]
+    set box [$box getBBox]
+    set side [expr {$x < [um [expr {([$box xMin] + [$box xMax]) / 2}]] ? -1.0 : 1.0}]
+    set pin_names [lmap iterm $pins { get_full_name [iterm_pin $iterm] }]
+    set buffer [insert_buffer -buffer_cell $cell -load_pins $pin_names -location [list [expr {$x + 2.0 * $side}] $y] \
+      -buffer_name macro_clock -net_name macro_clock]
+    dict set hung $name [list [$block findInst [get_full_name $buffer]] $pins]
+  }
+  tune_macro_clocks $hung $port $target $reach $strength -placement 4
+}
+
+# the macros' clock buffers, found from their clock pins: macro name -> {buffer pins}
+proc macro_clock_buffers {terms} {
+  set hung [dict create]
+  foreach iterm [macro_clock_iterms $terms] {
+    dict lappend pins [[$iterm getInst] getName] $iterm
+  }
+  dict for {name group} $pins {
+    set driver ""
+    foreach other [[[lindex $group 0] getNet] getITerms] {
+      if {[$other getIoType] eq "OUTPUT"} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      error "the clock pins of $name have no buffer of their own"
+    }
+    dict set hung $name [list $driver $group]
+  }
+  return $hung
+}
+
+# Rounds time the macros' buffers and the taps afresh, and move a buffer's input to another tap where that
+# comes nearer the target. Each macro keeps a tap net of its own.
+proc tune_macro_clocks {hung port target reach strength estimate rounds} {
+  set used {}
+  dict for {name entry} $hung {
+    lassign $entry buffer
+    lappend used [[$buffer findITerm A] getNet]
+  }
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics $estimate
+    set taps [ungated_taps $port $strength]
+    dict for {name entry} $hung {
+      lassign $entry buffer pins
+      lassign [iterm_center [lindex $pins 0]] x y
+      set input [$buffer findITerm A]
+      set delay [expr {[macro_arrival $pins] - [get_property [get_pins [$buffer getName]/A] arrival_max_rise]}]
+      set others [lsearch -all -inline -not -exact $used [$input getNet]]
+      set better [choose_tap $taps $x $y $reach $delay $target $others 10.0]
+      if {$better ne "" && [lindex $better 0] ne [$input getNet]} {
+        set used [concat $others [list [lindex $better 0]]]
+        $input disconnect
+        $input connect [lindex $better 0]
+      }
+    }
+  }
+  estimate_parasitics $estimate
+  dict for {name entry} $hung {
+    lassign $entry buffer pins
+    set arrival [macro_arrival $pins]
+    puts [format "macro clock: %s at %.1f ps, %+.1f ps from the target, from %s" $name $arrival \
+      [expr {$arrival - $target}] [[[$buffer findITerm A] getNet] getName]]
+  }
+}
+
+# inner nets of the tree, which drive only buffers and clock gates, get the wide rule
+proc assign_tree_rule {rule_name} {
+  set block [ord::get_db_block]
+  set rule [$block findNonDefaultRule $rule_name]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set inner 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && ![regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+        set inner 0
+        break
+      }
+    }
+    if {$inner} {
+      $net setNonDefaultRule $rule
+      incr count
+    }
+  }
+  puts "clock rule $rule_name: $count nets"
+}
+
+# timing
+
+proc report_corner_timing {corners} {
+  foreach corner $corners {
+    puts [format "%s: setup wns %.1f tns %.1f, hold wns %.1f tns %.1f" $corner \
+      [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
+      [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
+  }
+}
+
+# buffer tree behind an input port: buffers, levels and the largest fanout of any of its nets
+proc report_buffer_tree {port limit} {
+  set queue [list [list [[[ord::get_db_block] findBTerm $port] getNet] 0]]
+  set buffers 0
+  set levels 0
+  set widest 0
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue entry]
+    lassign $entry net level
+    set levels [expr {max($levels, $level)}]
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      incr loads
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        incr buffers
+        foreach output [$inst getITerms] {
+          if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+            lappend queue [list [$output getNet] [expr {$level + 1}]]
+          }
+        }
+      }
+    }
+    set widest [expr {max($widest, $loads)}]
+  }
+  puts "$port tree: $buffers buffers, $levels levels, at most $widest loads a net"
+  if {$widest > $limit} {
+    error "$port drives $widest loads on one net, more than $limit"
+  }
+}
+
+# routing
+
+proc count_violations {report} {
+  set stream [open $report]
+  set count [regexp -all -line {^violation type:} [read $stream]]
+  close $stream
+  return $count
+}
+
+# Straps on the given layers, and supply vias whose lower layer is among the given cut layers, are taken off
+# the macros, so that the signal wires crossing them keep the tracks.
+proc clear_grid_over_macros {layers lower_layers} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set removed 0
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach sbox [$swire getWires] {
+        set over {}
+        foreach box $boxes {
+          lassign $box x0 y0 x1 y1
+          if {[$sbox xMin] < $x1 && [$sbox xMax] > $x0 && [$sbox yMin] < $y1 && [$sbox yMax] > $y0} {
+            lappend over $box
+          }
+        }
+        if {[llength $over] == 0} {
+          continue
+        }
+        if {[$sbox isVia]} {
+          set via [$sbox getBlockVia]
+          set lower [expr {$via ne "NULL" ? [[$via getBottomLayer] getName] : [[[$sbox getTechVia] getBottomLayer] getName]}]
+          if {$lower in $lower_layers} {
+            odb::dbSBox_destroy $sbox
+            incr removed
+          }
+          continue
+        }
+        set layer [$sbox getTechLayer]
+        if {[$layer getName] ni $layers} {
+          continue
+        }
+        # horizontal straps keep their pieces between the macros
+        set pieces [list [list [$sbox xMin] [$sbox xMax]]]
+        foreach box [lsort -integer -index 0 $over] {
+          lassign $box x0 y0 x1 y1
+          set next {}
+          foreach piece $pieces {
+            lassign $piece start end
+            if {$x0 > $start} {
+              lappend next [list $start [expr {min($end, $x0)}]]
+            }
+            if {$x1 < $end} {
+              lappend next [list [expr {max($start, $x1)}] $end]
+            }
+          }
+          set pieces $next
+        }
+        set y0 [$sbox yMin]
+        set y1 [$sbox yMax]
+        set type [$sbox getWireShapeType]
+        odb::dbSBox_destroy $sbox
+        incr removed
+        foreach piece $pieces {
+          lassign $piece start end
+          odb::dbSBox_create $swire $layer $start $y0 $end $y1 $type
+        }
+      }
+    }
+  }
+  puts "grid over macros: $removed shapes taken off or cut"
 }

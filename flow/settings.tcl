@@ -23,6 +23,14 @@ foreach flavor {LVT RVT SLVT} {
   }
 }
 set macro_libs [lmap master $macro_masters { string cat $lib_dir/$master.lib }]
+
+# timing views at the fast corner, for hold
+set fast_libs {}
+foreach flavor {LVT RVT SLVT} {
+  foreach {group issue} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
+    lappend fast_libs {*}[glob $lib_dir/asap7sc7p5t_${group}_${flavor}_FF_nldm_${issue}.lib*]
+  }
+}
 set rc_script $platform_dir/setRC.tcl
 set rcx_rules $platform_dir/rcx_patterns.rules
 set tracks_script $platform_dir/openRoad/make_tracks.tcl
@@ -89,12 +97,16 @@ set m8_strap {2.0 10.8 3.2}
 # bumps of each net on a 40 um grid, VSS shifted from VDD by 20 um in x and y, with columns symmetric
 # about the die's centre and three rows of each net over the die's height
 set bump_pitch 40.0
+set bump_pad 16.0
+set bump_point_step 2.0
 set bump_origin(VDD) [list [expr {$die_width / 2 - 100}] [expr {$die_height / 2 - 50}]]
 set bump_origin(VSS) [list [expr {$die_width / 2 - 80}] [expr {$die_height / 2 - 30}]]
 # the M7 pads of stacks onto M9 are as wide as an M9 strap, and M7 takes 0.64 um across at most, so M9 runs
 # as narrow straps at an odd share of the bump pitch, which puts both nets' bumps on straps of their own
 set m9_strap [list 0.6 [expr {$bump_pitch / 17}]]
 set cut_pitch_m6_m7 0.08
+set macro_clear_layers {}
+set macro_clear_cuts {}
 set cut_pitch_m8_m9 0.114
 
 # scan
@@ -112,3 +124,41 @@ set setup_margin 20
 
 # floorplan checks
 set scheduler_pattern u_sched.*
+
+# clock tree
+set clock_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_root_cell BUFx24_ASAP7_75t_L
+set clock_max_skew 40
+set clock_max_slew 60
+set clock_ndr_layers M5:M7
+set macro_clock_terms {clk rclk wclk}
+# macros are clocked ahead of their registers, which saves hold buffers at their inputs and is paid for by the short write paths
+set macro_clock_lead 30
+set macro_clock_cell BUFx16f_ASAP7_75t_L
+set macro_clock_reach 30.0
+set macro_clock_tap_strength 4
+set hold_margin 10
+set scan_enable_fanout 100
+
+# global route
+# Only M5 to M7 cross the macros of the middle third, where the bus runs short of horizontal tracks, so the
+# upper layers keep their whole capacity and the lower ones a little room for pin access.
+set layer_adjustments {M2 0.15 M3 0.15 M4 0.05 M5-M7 0}
+# over the macros the supply straps and their stacks crowd M5 and M6, and the detailed router needs room there
+set macro_layer_adjustments {M6 0.15}
+set route_setup_margin 10
+
+# detailed route
+# the router gives up early where wires over the macros crowd, and a time limit lets it start again while it gains
+set route_time_limit 1800
+set route_calls 8
+
+# finish
+set filler_cells [concat {*}[lmap flavor {L R SL} { list FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor }]]
+set physical_cells [concat $tap_master $filler_cells]
+set klayout_tech $platform_dir/KLayout/asap7.lyt
+set cell_gds [lmap flavor {L R SL} { string cat $platform_dir/gds/asap7sc7p5t_28_${flavor}_220121a.gds }]
+# the macros have abstracts only, and stay empty cells in the stream
+set gds_allow_empty {fake.*}
+set picture_width 800
