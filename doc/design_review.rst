@@ -148,3 +148,14 @@ change. The review's own findings on the change are R13a to R13c.
      - None. Sharing is required only at one cell, and the specification gives the figure for
        undisturbed traffic.
      - none; listed as a known weakness
+   * - R13e
+     - Found by the pipeline model after the change. The hold reads the sibling's candidate bit of the
+       previous cycle, so in a sibling's first cycle as a candidate it is not waited for. When a packet's
+       copies become candidates in the cycle after the previous packet's last read, a port that already
+       has a credit reads cell 0 alone (model switch ``SHARE_FROM_FIRST_CYCLE``).
+     - medium
+     - Open. The bit can be registered from the pick's next-state values, as the in-step pairs are, which
+       keeps the start-order logic out of the loop. The multicast run is not affected, because every port
+       has run out of credits when a packet starts there.
+     - pipeline model; a bench case is still to be written
+

@@ -3,10 +3,11 @@ Protocol model check
 
 The read, reorder and release protocol is checked by two Murphi models in ``model/murphi``, which the
 model checker Rumur (Debian package ``rumur``, version 2025.02.02) explores exhaustively. ``make model``
-runs ``model/murphi/run.sh``. The script generates each verifier, compiles it with ``gcc -O2 -mcx16`` and
-runs it on two threads, and it fails on any error, on a deadlock and on a run longer than 300 s. It is not
-part of CI. ``model/murphi/run.sh MODEL NAME=VALUE`` checks a copy of one model with constants changed,
-on one thread so that its counterexample is the shortest.
+runs ``model/murphi/run.sh``. The script generates each verifier with unpacked states, which take more
+memory (233 MB in ``make model``) and less time, compiles it with ``gcc -O2 -mcx16`` and runs it on two
+threads, and it fails on any error, on a deadlock and on a run longer than 300 s. It is not part of CI.
+``model/murphi/run.sh MODEL NAME=VALUE`` checks a copy of one model with constants changed, on one thread
+so that its counterexample is the shortest.
 
 Both models are as small as they can be while requests still meet on every shared resource: two ports,
 three handles, two contexts, two reorder entries and packets of one or two cells. The queue manager sends
@@ -31,28 +32,30 @@ credit return that would take a port beyond its ring depth, a copy-done event fo
 in flight, a release of a handle that is not in use, and a cell for a port that expects none, a wrong
 cell or a cell without a credit.
 
-The model has no clock. Any eligible context can be picked, and the round robin is one of those orders.
-The share set is every eligible sibling at the same cell at the time of the pick, and lockstep waiting
-is covered by credits that arrive in any order. A core reset follows section `Reset of one clock
-domain`_. Reads in flight still return later, and credit and read returns that arrive while ``rst`` is
-high are lost. The clear ends only after every such return has arrived, which is the read latency rule
-of that section, and a second reset waits until then.
+The model has no clock. Only a port's candidate can be picked, which is its started context or, when the
+port carries no started packet, its oldest unstarted context. Any eligible candidate can be picked, and
+the round robin is one of those orders. The share set is every eligible sibling at the same cell at the
+time of the pick, and lockstep waiting is covered by credits that arrive in any order. A core reset
+follows section `Reset of one clock domain`_. Reads in flight still return later, and credit and read
+returns that arrive while ``rst`` is high are lost. The clear ends only after every such return has
+arrived, which is the read latency rule of that section, and a second reset waits until then.
 
 Pipeline model
 --------------
 
 ``egr_pipeline.m`` fires one rule per clock cycle. The inputs of the cycle are the rule's parameters: at
 most one descriptor, one read return (any outstanding tag) and one credit return. It holds the copy
-allocator's input register, the context table with age, arming and lockstep wait counters, the round-robin
-pick with its share set, the credit counters, the free list and free-entry count, the allocation register
-(``al_*`` and ``rdreq_*``), the outstanding and filled flags, the entry state with share counts, the port
-rings, the output round robin, the macro read stage, the output register with the copy-done event, the
-reference-count memory with its read-modify-write and forwarding register, and the release queue.
-``SHARE_WAIT`` is 2. Handles 0 and 1 share count word 0 and handle 2 is alone on word 1. A count read at
-the edge that writes the same word returns any count from 0 to 2 in each nibble, chosen by a separate
-rule, so a missing forward shows as a wrong release and not as an assumption.
+allocator's input register, the context table with age, arming, registered candidate bits and lockstep
+wait counters, the round-robin pick with its share set, the credit counters, the free list and free-entry
+count, the allocation register (``al_*`` and ``rdreq_*``), the outstanding and filled flags, the entry
+state with share counts, the port rings, the output round robin, the macro read stage, the output
+register with the copy-done event, the reference-count memory with its read-modify-write and forwarding
+register, and the release queue. ``SHARE_WAIT`` is 2, and the lockstep hold follows section `Lockstep of
+sibling copies`_. Handles 0 and 1 share count word 0 and handle 2 is alone on word 1. A count read at the
+edge that writes the same word returns any count from 0 to 2 in each nibble, chosen by a separate rule,
+so a missing forward shows as a wrong release and not as an assumption.
 
-To finish in about two minutes, the queue manager keeps at most two packets in flight, and port 1 has 1
+To finish in under three minutes, the queue manager keeps at most two packets in flight, and port 1 has 1
 credit and a ring of 1 while port 0 has 2 and 2. Three stages that only delay by a fixed number of cycles
 are merged into their neighbours. The model is otherwise cycle for cycle with section `Pipeline`_.
 
@@ -97,9 +100,11 @@ Both models check these properties, except where a row names one of them.
        model the credits of a port plus its cells in rings, in the output pipeline, at the MAC and
        returning equal its ring depth in every cycle.
    * - lockstep
-     - In the pipeline model a started copy parts from a started sibling at its cell only after the
-       sibling's port has lacked a credit for ``SHARE_WAIT`` cycles. An observer counts those cycles apart
-       from the design's own counter.
+     - In the pipeline model a candidate parts from a sibling candidate at its cell, started or not, only
+       after the sibling's port has lacked a credit for ``SHARE_WAIT`` cycles while its own port had one.
+       An observer counts those cycles apart from the design's own counter. A sibling in its first cycle
+       as a candidate is left out, because the hold reads the candidate bit of the previous cycle.
+       ``SHARE_FROM_FIRST_CYCLE`` takes that cycle in as well, and ``CANDIDATE_NOW`` sets it.
    * - release queue
      - In the pipeline model the queue takes at most one push a cycle and never holds more than one
        handle.
@@ -122,9 +127,14 @@ The sections above leave these points open, and the models settle them as follow
   on one word the macro read still collides, and its undefined result must not reach anything.
 * ``rel_can_take`` is computed in the cycle from the count update stage. A registered version must use
   ``cd_valid`` of the cycle before, which is the same event one stage earlier.
-* The wait counter counts only the cycles in which the context has a credit and a free entry and is
-  otherwise eligible.
-* Unstarted siblings at cell 0 that are armed together share their first read when both are eligible.
+* The wait counter counts only the cycles in which the context is its port's candidate, is armed, has a
+  credit and a free entry, and is held. A copy without a credit cannot issue, so counting those cycles
+  would only shorten the wait.
+* A context is its port's candidate from the cycle after it opens, armed or not. The registered bit of a
+  copy opened before the last copy of its descriptor is therefore set when the copies are armed, and that
+  of the last copy is not.
+* The registered bit of a started context is always set, because the context was its port's candidate in
+  the cycle in which it issued its first cell.
 * The queue manager takes the lowest idle handle of a word, because handles of one word are alike.
 * Siblings are the open contexts with the same handle, since a handle is unique while in flight.
 * A core reset is taken as a reset of the slice, so the MAC side, the queue manager and the buffer
@@ -134,59 +144,80 @@ The sections above leave these points open, and the models settle them as follow
 Results
 -------
 
-Both models pass as shipped. Each switch below restores a fault that the design review found or breaks a
-rule of section `Reset of one clock domain`_, and the model fails as expected. The figures are from ``make model`` and from
-``model/murphi/run.sh MODEL NAME=false`` on the shared build machine, seconds as Rumur reports them.
+Both models pass as shipped. A switch marked with a finding of the design review restores that fault, and
+the two unmarked ones of the message model break a rule of section `Reset of one clock domain`_. Each of
+them fails as expected. ``SHARE_FROM_FIRST_CYCLE`` widens the lockstep check, and the last three rows are
+larger or changed checks that pass. The first two rows are from one ``make model`` on two threads, which
+took 242 s in all with generation and compilation. The other rows give the arguments of
+``model/murphi/run.sh`` that made them. All ran on the build machine, and the seconds are those that
+Rumur reports.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 26 40 10 8
+   :widths: 44 34 12 10
 
-   * - Model
-     - Switch
+   * - Command
      - Result
      - States
      - Seconds
-   * - messages
-     - as shipped
+   * - ``make model``, messages
      - no error, no deadlock
      - 2,354,608
-     - 75
-   * - pipeline
-     - as shipped
+     - 79
+   * - ``make model``, pipeline
      - no error, no deadlock
-     - 2,560,224
-     - 133
-   * - pipeline
-     - ``FORWARD_BY_WORD`` (R1)
+     - 3,123,016
+     - 134
+   * - ``egr_pipeline FORWARD_BY_WORD=false`` (R1)
      - handle released before its last copy left
-     - 60,631
+     - 63,695
      - 3
-   * - pipeline
-     - ``LOCKSTEP`` (R2)
-     - started copies parted before the share wait ran out
-     - 1,644
+   * - ``egr_pipeline LOCKSTEP=false`` (R2)
+     - copies parted before the share wait ran out
+     - 1,666
      - 0
-   * - messages
-     - ``CREDITS_SET_AT_RESET`` (R4)
+   * - ``egr_pipeline WAIT_UNSTARTED=false`` (R13)
+     - copies parted before the share wait ran out
+     - 11,370
+     - 1
+   * - ``egr_messages CREDITS_SET_AT_RESET=false`` (R4)
      - deadlock
      - 11,933
      - 0
-   * - pipeline
-     - ``EMPTY_WAITS_FOR_COPY_DONE`` (R6)
+   * - ``egr_pipeline EMPTY_WAITS_FOR_COPY_DONE=false`` (R6)
      - release queue written twice in one cycle
-     - 9,554
-     - 1
-   * - messages
-     - ``REFCOUNT_CLEARED``
+     - 10,522
+     - 0
+   * - ``egr_messages REFCOUNT_CLEARED=false``
      - handle released before its last copy left
      - 183,359
      - 8
-   * - messages
-     - ``RETURNS_END_IN_CLEAR``
+   * - ``egr_messages RETURNS_END_IN_CLEAR=false``
      - read return for an entry that is not waiting
      - 15,942
+     - 1
+   * - ``egr_pipeline SHARE_FROM_FIRST_CYCLE=true``
+     - copies parted before the share wait ran out
+     - 1,516
      - 0
+   * - ``MODEL_THREADS=2`` ``egr_pipeline CANDIDATE_NOW=true``
+     - no error, no deadlock
+     - 3,124,392
+     - 134
+   * - ``MODEL_LIMIT=1800 MODEL_THREADS=2`` ``egr_pipeline CONTEXTS=3``
+     - no error, no deadlock
+     - 9,268,760
+     - 439
+   * - ``MODEL_LIMIT=3600 MODEL_THREADS=2`` ``egr_pipeline IN_FLIGHT=3``
+     - no error, no deadlock
+     - 27,132,376
+     - 1,293
+
+Runs of ``run.sh`` use one thread unless ``MODEL_THREADS`` is given, and ``MODEL_LIMIT`` raises the
+300 s limit. ``CANDIDATE_NOW`` takes the sibling's candidate bit from the current cycle, and the lockstep
+check then covers the first cycle as well. Three contexts let a sibling wait behind an earlier packet of
+its own port, so a candidate meets a sibling that is not a candidate. The last three runs are too long
+for ``make model``.
 
 The counterexamples are the following, in cycles of the pipeline model where that model found them.
 Each is to become a directed case of the testbench.
@@ -203,6 +234,13 @@ R2, no lockstep (``SHARE_WAIT`` = 0)
   together, which leaves port 1 without credit. In the next cycle the port 0 copy reads cell 1 alone,
   after no wait. With ``SHARE_WAIT`` at 2 it waits two cycles, and a credit returned for port 1 in that
   time gives one read for cell 1.
+
+R13, started copies only
+  Handle 0 has two cells for port 0 and takes both of its credits. Handle 1 has one cell for ports 0 and
+  1. Its port 0 copy opens at the end of cycle T and its port 1 copy at the end of T+1, which arms both.
+  In T+2 port 0 still has no credit, and the port 1 copy reads cell 0 alone, although its sibling has
+  been port 0's candidate since T+1. Under the reviewed rule it waits two cycles, and a credit returned
+  for port 0 in that time gives one read for both copies.
 
 R4, credits cleared at reset
   After a core reset the counters are 0, and the MAC side's first credit return of each port arrives
@@ -224,17 +262,34 @@ Read latency longer than the clear
   is sent again and its read takes the same tag. The old return fills the entry, and the new return
   finds it filled. With a different handle the port would send the old packet's cell.
 
-With three packets in flight the pipeline model also passes, with 20,373,032 states in 1,129 s on two
-threads (``MODEL_LIMIT=1800 MODEL_THREADS=2 model/murphi/run.sh egr_pipeline IN_FLIGHT=3``). That run
-is too long for ``make model``.
+First cycle as a candidate
+  Handle 0 has one cell for port 1 and reads it in cycle T, which takes port 1's only credit. Handle 1
+  has one cell for ports 0 and 1. Its port 0 copy opens at the end of T and its port 1 copy at the end of
+  T+1, which arms both. In T+2 the port 1 copy is a candidate for the first time, so its registered bit
+  is clear, and the port 0 copy, which has a credit, reads cell 0 alone. The port 1 copy reads the cell
+  again once handle 0's cell has left and port 1's credit is back, well within ``SHARE_WAIT``.
+
+The last case is a loss of sharing that the rule of section `Lockstep of sibling copies`_ allows, and not
+an error of ownership, data or order. The same first cycle follows the last cell of every started packet,
+because the port's oldest unstarted context becomes its candidate in the next cycle with its bit still
+clear. When the copies of a packet close together, as that section expects of undisturbed multicast,
+every port whose credit is already back in that cycle reads cell 0 without the others, and the copies can
+stay apart for the whole packet. The model with two contexts reaches only the case above, because the
+second needs a copy that waits behind an earlier packet of its port, which takes a third context. A
+candidate bit taken from the current cycle removes the loss, as the ``CANDIDATE_NOW`` run shows. The same
+bit can be registered from next-cycle terms of the pick (a copy opened on a port with no open context,
+and the oldest unstarted context of a port whose started context issues its last cell), which keeps the
+start order out of the hold term as the present bit does.
 
 What the models leave out
 -------------------------
 
-The models leave out the register path and the fabric reset, the group table and its register access,
-the class field and the ``pfc`` pause mask, and descriptors with ``ncells`` = 0, which take the empty mask
-path. They have 2 of the 8 ports, 2 of the 32 contexts, 2 of the 128 entries, 3 of the 4,096 handles,
-2 of the 16 nibbles of a count word, at most 2 of the 32 credits and 2 of the 255 cells of a packet, and
-``SHARE_WAIT`` is 2 instead of 64. The pipeline model has no reset, which the message model covers, and
-the message model has no timing, which the pipeline model covers. Throughput is measured by the
-testbench, and not here.
+The models leave out the register path and the fabric reset, the group table and its register access, the
+class field and the ``pfc`` pause mask, and descriptors with ``ncells`` = 0, which take the empty mask
+path. They have 2 of the 8 ports, 2 of the 24 to 48 contexts, 2 of the 128 entries, 3 of the 4,096
+handles, 2 of the 16 nibbles of a count word, at most 2 of the 32 credits and 2 of the 255 cells of a
+packet, and ``SHARE_WAIT`` is 2 instead of 64. With two contexts the copies of one descriptor fill the
+context table, so every sibling is its port's candidate, and only the three-context run above meets a
+sibling that is not. The pipeline model has no reset, which the message model covers, and the message
+model has no timing, which the pipeline model covers. Throughput is measured by the testbench, and not
+here.

@@ -25,6 +25,13 @@ const
   FORWARD_BY_WORD: true;
   EMPTY_WAITS_FOR_COPY_DONE: true;
   LOCKSTEP: true;
+  WAIT_UNSTARTED: true;
+
+  -- the sibling's candidate bit from this cycle instead of the registered one
+  CANDIDATE_NOW: false;
+
+  -- the lockstep check also covers a sibling's first cycle as a candidate
+  SHARE_FROM_FIRST_CYCLE: CANDIDATE_NOW;
 
   SHARE_WAIT_REG: LOCKSTEP ? SHARE_WAIT : 0;
 
@@ -72,6 +79,7 @@ type
     cell: cell_t;
     copies: copies_t;
     wait: wait_t;
+    was_candidate: boolean;
   end;
 
   allocation_t: record
@@ -224,26 +232,26 @@ begin
   return (mask_bit(m, 0) ? 1 : 0) + (mask_bit(m, 1) ? 1 : 0);
 end;
 
--- start order and lockstep
-function start_ok(c: ctx_t): boolean;
+-- candidates and lockstep
+function candidate(c: ctx_t): boolean;
 begin
-  return !exists d: ctx_t do
+  return ctx[c].open & (ctx[c].started | !exists d: ctx_t do
     d != c & ctx[d].open & ctx[d].port = ctx[c].port & (ctx[d].started | older[d][c])
-  end;
+  end);
 end;
 
 function ready_but_hold(c: ctx_t): boolean;
 begin
-  return ctx[c].open & ctx[c].armed & credit[ctx[c].port] != 0 & free_list.count != 0 &
-    (ctx[c].started | start_ok(c));
+  return candidate(c) & ctx[c].armed & credit[ctx[c].port] != 0 & free_list.count != 0;
 end;
 
+-- copies at one cell are all started or all unstarted, so the old rule needs only c started
 function lockstep_hold(c: ctx_t): boolean;
 begin
-  return ctx[c].started & ctx[c].wait < SHARE_WAIT_REG &
+  return (WAIT_UNSTARTED | ctx[c].started) & ctx[c].wait < SHARE_WAIT_REG &
     exists s: ctx_t do
-      s != c & ctx[s].open & ctx[s].started & ctx[s].handle = ctx[c].handle &
-      ctx[s].cell = ctx[c].cell & credit[ctx[s].port] = 0
+      s != c & ctx[s].open & ctx[s].handle = ctx[c].handle & ctx[s].cell = ctx[c].cell &
+      (CANDIDATE_NOW ? candidate(s) : ctx[s].was_candidate) & credit[ctx[s].port] = 0
     end;
 end;
 
@@ -465,6 +473,7 @@ var
   dsc_ncells: ncells_t;
   dsc_mask: 0..3;
   can_take: boolean;
+  offered: array [ctx_t] of boolean;
   ready: array [ctx_t] of boolean;
   hold: array [ctx_t] of boolean;
   member: array [ctx_t] of boolean;
@@ -512,6 +521,7 @@ begin
 
   -- copy scheduler pick and share set
   for k: ctx_t do
+    offered[k] := candidate(k);
     ready[k] := ready_but_hold(k);
     hold[k] := false;
     if ready[k] then
@@ -543,26 +553,24 @@ begin
     end;
     pick_entry := free_list.entry[0];
 
-    -- started copies may part only after the share wait
-    if ctx[p].started then
-      for k: ctx_t do
-        if !member[k] & ctx[k].open then
-          if ctx[k].started & ctx[k].handle = h & ctx[k].cell = i then
-            assert hs[h].lag >= SHARE_WAIT "started copies parted before the share wait ran out";
-          end;
+    -- sibling candidates may part only after the share wait
+    for k: ctx_t do
+      if !member[k] & offered[k] then
+        if ctx[k].handle = h & ctx[k].cell = i & (SHARE_FROM_FIRST_CYCLE | ctx[k].was_candidate) then
+          assert hs[h].lag >= SHARE_WAIT "copies parted before the share wait ran out";
         end;
       end;
     end;
   end;
 
-  -- lockstep observer: one started copy has a credit, its sibling at the same cell has none
+  -- lockstep observer: one candidate has a credit, its sibling candidate at the same cell has none
   for g: handle_t do
     lag_seen[g] := false;
   end;
   for a: ctx_t do
     for b: ctx_t do
-      if a < b & ctx[a].open & ctx[b].open & !member[a] & !member[b] then
-        if ctx[a].started & ctx[b].started & ctx[a].handle = ctx[b].handle &
+      if a < b & offered[a] & offered[b] & !member[a] & !member[b] then
+        if ctx[a].armed & ctx[b].armed & ctx[a].handle = ctx[b].handle &
            ctx[a].cell = ctx[b].cell &
            ((credit[ctx[a].port] = 0) != (credit[ctx[b].port] = 0)) then
           lag_seen[ctx[a].handle] := true;
@@ -854,6 +862,14 @@ begin
     end;
   end;
 
+  -- registered candidate bits
+  for k: ctx_t do
+    if ctx[k].open then
+      ctx[k].was_candidate := offered[k];
+    end;
+  end;
+
+  -- observer count of cycles apart
   for g: handle_t do
     if hs[g].state = BUSY then
       if lag_seen[g] then
@@ -894,6 +910,7 @@ begin
     ctx[alloc_ctx].cell := 0;
     ctx[alloc_ctx].copies := lookup.copies;
     ctx[alloc_ctx].wait := 0;
+    ctx[alloc_ctx].was_candidate := false;
     for d: ctx_t do
       older[alloc_ctx][d] := false;
       older[d][alloc_ctx] := d != alloc_ctx & ctx[d].open;

@@ -43,7 +43,8 @@ check() {
     source="$work/$tag.m"
   fi
 
-  rumur --quiet --threads "$threads" --output "$work/$tag.c" "$source" || return 1
+  # unpacked states take more memory and save about a sixth of the pipeline model's time
+  rumur --quiet --threads "$threads" --pack-state off --output "$work/$tag.c" "$source" || return 1
   gcc -O2 -mcx16 -o "$work/$tag" "$work/$tag.c" -lpthread || return 1
 
   status=0
