@@ -31,6 +31,10 @@ Results of the sign-off command on that layout (``signoff run`` with the bumps o
      - fail: -3.5 ns at SS on ``rst_n`` to the reset synchronizer, the only failing endpoint
    * - ir
      - fail: 16.9% on VDD and 17.8% on VSS against 2%, worst at the reorder macros
+   * - sdc, exceptions, constrained, clocks
+     - could not run: the timing audit at SS in ``func`` had not finished after 60 minutes
+   * - goals, record
+     - goals pass; record has no row yet
 
 Lines from the report::
 
@@ -59,5 +63,9 @@ Diagnosis.
   registers' mean, against the planned 30 ps, and one write clock pin had a slow edge. The lead must be
   built as planned, with its own buffer per macro pair.
 
-Not run in F1: the whole flow from a clean checkout (``make signoff``), and the sign-off checks that were
-still running when this record was written are named in the README.
+The verdict was SIGNOFF FAIL, with 22 checks passed; power was 132.6 mW on the workload. The audit's
+time-out is raised by ``patience = 3`` in the configuration for the next run. Not run: the whole flow
+from a clean checkout (``make signoff``). The end of the report::
+
+    figures: ... power_mw=132.56 period_ns=0.853 setup_slack_ns=-3.5169 hold_slack_ns=0.003077
+    SIGNOFF FAIL egr_f1 (not signed off): 22 passed; failed: ir, slack, clocks, sdc, constrained, exceptions, record

@@ -1,5 +1,7 @@
 include = "signoff/egr.limits.toml"
 design = "design.json"
+# the timing audit of the routed block ran past 60 minutes at the slow corner
+patience = 3
 
 [files]
 synth = "build/egr/synth.v"
