@@ -13,7 +13,7 @@ STAGES = floorplan place cts groute route finish
 FLOW_SHARED = $(filter-out $(STAGES:%=flow/%.tcl),$(sort $(shell find flow -type f 2>/dev/null)))
 
 .PHONY: synth floorplan place cts groute route finish equiv equiv-synth bench model signoff clean \
-  check-floorplan check-stages check-scan check-reset check-slvt picture
+  check-floorplan check-stages check-scan check-reset check-slvt check-clock picture
 
 # build/ may be a link to a cache folder that does not exist yet
 $(B)/logs:
@@ -87,6 +87,11 @@ check-slvt: place
 	python3 scripts/slvt_share.py $(B)/2_place.v
 	sh tests/cases/slvt_share_bad.sh $(B)/2_place.v $(DFT)/slvt_bad
 
+# clock insertion and skew over every register and macro clock pin, and the check on its bad case
+check-clock: finish
+	python3 scripts/clock_tree_check.py $(B)/6_final.v $(B)/6_final.spef
+	sh tests/cases/clock_tree_check_bad.sh $(B)/6_final.v
+
 # one simulation for the scripts above: file list, top, plusargs and log
 .PHONY: sim-run
 sim-run:
@@ -105,6 +110,7 @@ model:
 
 signoff: finish
 	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) --no-print-directory check-floorplan check-scan check-reset check-slvt check-clock
 
 clean:
 	rm -rf $(B)

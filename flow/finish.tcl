@@ -15,7 +15,6 @@ read_db $build_dir/5_route.odb
 set ::clock_tree_built 1
 read_sdc $sdc_func
 source $rc_script
-set_extraction_rules_file $rcx_rules
 
 # fillers in every gap of the rows, taps kept
 filler_placement $filler_cells
@@ -31,7 +30,7 @@ write_def $build_dir/6_final.def
 write_verilog -remove_cells $physical_cells $build_dir/6_final.v
 
 # extracted parasitics, one set for every corner
-extract_parasitics
+extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/6_final.spef
 read_spef $build_dir/6_final.spef
 report_design_area

@@ -50,15 +50,36 @@ proc place_macro_at {inst x y orient} {
 }
 
 # flush with the core edge, less than one row away where the height is off the row grid
+# The macros' pins lie half a track off the M4 grid at some rows, and the router then finds no access to
+# them, so a macro's row is moved inward until its pins sit on the M4 tracks, and an R0 macro (pins on its
+# west edge) moves east by whole sites until its pin edge sits on the track offset.
+proc on_track {value} {
+  global macro_track_pitch
+  set phase [expr {fmod($value + 1e-9, $macro_track_pitch)}]
+  return [expr {$phase < 1e-6 || $macro_track_pitch - $phase < 1e-6}]
+}
+
 proc place_on_edge {inst x edge orient} {
-  global core_ly core_uy row_height
+  global core_ly core_uy core_lx row_height site_width macro_track_offset
   set height [um [[$inst getMaster] getHeight]]
   if {$edge eq "north"} {
-    set y [expr {$core_ly + floor(($core_uy - $height - $core_ly) / $row_height) * $row_height}]
+    set row [expr {int(floor(($core_uy - $height - $core_ly) / $row_height))}]
+    set step -1
   } else {
-    set y $core_ly
+    set row 0
+    set step 1
   }
-  place_macro_at $inst $x $y $orient
+  while {![on_track [expr {$core_ly + $row * $row_height}]]} {
+    incr row $step
+  }
+  if {$orient eq "R0"} {
+    set site [expr {int(round(($x - $core_lx) / $site_width))}]
+    while {![on_track [expr {$core_lx + $site * $site_width - $macro_track_offset}]]} {
+      incr site
+    }
+    set x [expr {$core_lx + $site * $site_width}]
+  }
+  place_macro_at $inst $x [expr {$core_ly + $row * $row_height}] $orient
 }
 
 # pin edges (x = 0 in R0) face each other across the pair's channel, whose box is returned
@@ -522,7 +543,8 @@ proc choose_tap {taps x y reach delay target used tolerance} {
 }
 
 # Each macro gets a buffer of its own beside its clock pins, fed from an ungated tree net whose arrival puts
-# those pins the lead ahead of the registers' mean.
+# those pins the lead ahead of the registers' mean. The first choice takes 25 ps for the buffer and its wires,
+# and the rounds that follow time them.
 proc hang_macro_clocks {iterms port lead cell reach strength} {
   set block [ord::get_db_block]
   set target [expr {[mean_register_arrival $port] - $lead}]
@@ -543,8 +565,7 @@ proc hang_macro_clocks {iterms port lead cell reach strength} {
     foreach iterm $pins {
       $iterm connect [lindex $tap 0]
     }
-    set box [[lindex $pins 0] getInst]
-    set box [$box getBBox]
+    set box [[[lindex $pins 0] getInst] getBBox]
     set side [expr {$x < [um [expr {([$box xMin] + [$box xMax]) / 2}]] ? -1.0 : 1.0}]
     set pin_names [lmap iterm $pins { get_full_name [iterm_pin $iterm] }]
     set buffer [insert_buffer -buffer_cell $cell -load_pins $pin_names -location [list [expr {$x + 2.0 * $side}] $y] \
@@ -557,6 +578,7 @@ proc hang_macro_clocks {iterms port lead cell reach strength} {
 # the macros' clock buffers, found from their clock pins: macro name -> {buffer pins}
 proc macro_clock_buffers {terms} {
   set hung [dict create]
+  set pins [dict create]
   foreach iterm [macro_clock_iterms $terms] {
     dict lappend pins [[$iterm getInst] getName] $iterm
   }
@@ -684,73 +706,4 @@ proc count_violations {report} {
   set count [regexp -all -line {^violation type:} [read $stream]]
   close $stream
   return $count
-}
-
-# Straps on the given layers, and supply vias whose lower layer is among the given cut layers, are taken off
-# the macros, so that the signal wires crossing them keep the tracks.
-proc clear_grid_over_macros {layers lower_layers} {
-  set block [ord::get_db_block]
-  set boxes {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set box [$inst getBBox]
-      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  set removed 0
-  foreach net_name {VDD VSS} {
-    foreach swire [[$block findNet $net_name] getSWires] {
-      foreach sbox [$swire getWires] {
-        set over {}
-        foreach box $boxes {
-          lassign $box x0 y0 x1 y1
-          if {[$sbox xMin] < $x1 && [$sbox xMax] > $x0 && [$sbox yMin] < $y1 && [$sbox yMax] > $y0} {
-            lappend over $box
-          }
-        }
-        if {[llength $over] == 0} {
-          continue
-        }
-        if {[$sbox isVia]} {
-          set via [$sbox getBlockVia]
-          set lower [expr {$via ne "NULL" ? [[$via getBottomLayer] getName] : [[[$sbox getTechVia] getBottomLayer] getName]}]
-          if {$lower in $lower_layers} {
-            odb::dbSBox_destroy $sbox
-            incr removed
-          }
-          continue
-        }
-        set layer [$sbox getTechLayer]
-        if {[$layer getName] ni $layers} {
-          continue
-        }
-        # horizontal straps keep their pieces between the macros
-        set pieces [list [list [$sbox xMin] [$sbox xMax]]]
-        foreach box [lsort -integer -index 0 $over] {
-          lassign $box x0 y0 x1 y1
-          set next {}
-          foreach piece $pieces {
-            lassign $piece start end
-            if {$x0 > $start} {
-              lappend next [list $start [expr {min($end, $x0)}]]
-            }
-            if {$x1 < $end} {
-              lappend next [list [expr {max($start, $x1)}] $end]
-            }
-          }
-          set pieces $next
-        }
-        set y0 [$sbox yMin]
-        set y1 [$sbox yMax]
-        set type [$sbox getWireShapeType]
-        odb::dbSBox_destroy $sbox
-        incr removed
-        foreach piece $pieces {
-          lassign $piece start end
-          odb::dbSBox_create $swire $layer $start $y0 $end $y1 $type
-        }
-      }
-    }
-  }
-  puts "grid over macros: $removed shapes taken off or cut"
 }

@@ -28,6 +28,3 @@ define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE 
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid macros -layers {M4 M5}
 pdngen
-
-# the west-to-east bus crosses the macros on M6 alone, so M6 and the stacks through M7 keep off them
-clear_grid_over_macros $macro_clear_layers $macro_clear_cuts

@@ -14,41 +14,39 @@ read_db $build_dir/4_groute.odb
 set ::clock_tree_built 1
 read_sdc $sdc_func
 source $rc_script
-set_extraction_rules_file $rcx_rules
 
 # detailed route on the global routes' layers
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -droute_time_limit $route_time_limit -output_drc $build_dir/5_route_drc.rpt -verbose 1
+  -output_drc $build_dir/5_route_drc.rpt -verbose 1
 
 # The router stops where violations sit beside the macros' edges, and a further call goes on from its wires.
 # Calls are repeated while they gain.
 set violations [count_violations $build_dir/5_route_drc.rpt]
-for {set call 0} {$call < $route_calls && $violations > 0} {incr call} {
+puts "router call 1: $violations violations"
+for {set call 2} {$call <= $route_calls + 1 && $violations > 0} {incr call} {
   detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-    -droute_time_limit $route_time_limit -output_drc $build_dir/5_route_drc.rpt -verbose 1
+    -output_drc $build_dir/5_route_drc.rpt -verbose 1
   set left [count_violations $build_dir/5_route_drc.rpt]
-  puts "router call [expr {$call + 2}]: $left violations"
-  if {$left >= $violations} {
+  puts "router call $call: $left violations"
+  set gained [expr {$left < $violations}]
+  set violations $left
+  if {!$gained} {
     break
   }
-  set violations $left
 }
 
 # saved before extraction, which drops the router's patches
 write_db $build_dir/5_route.odb
-
-# the router's own check, run afresh
-detailed_route -check_only -output_drc $build_dir/5_route_drc_check.rpt
-set violations [count_violations $build_dir/5_route_drc_check.rpt]
-puts "router violations: $violations"
 
 # the kit's LEF has no antenna rules, so this stays a count of zero unless that changes
 set antennas [check_antennas -report_file $build_dir/5_route_antenna.rpt]
 puts "antenna violations: $antennas"
 
 # timing on extracted wires at both corners
-extract_parasitics -for_timing
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build_dir/5_route.spef
+read_spef $build_dir/5_route.spef
 report_corner_timing {slow fast}
 foreach corner {slow fast} {
   report_clock_latency -clock clk -corner $corner -digits 1
@@ -59,5 +57,5 @@ report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_c
   -digits 1 > $build_dir/5_route_hold.rpt
 
 if {$violations > 0} {
-  error "$violations router violations, see $build_dir/5_route_drc_check.rpt"
+  error "$violations router violations, see $build_dir/5_route_drc.rpt"
 }

@@ -57,6 +57,11 @@ set die_width [expr {2 * $die_height}]
 
 # macros
 set macro_halo 2.0
+# M4 track pitch and the offset of an R0 macro's pin edge from it
+set macro_track_pitch 0.048
+set macro_track_offset 0.012
+# a macro moved inward to reach the tracks stays within this of the core edge
+set macro_edge_reach 1.35
 set pair_channel 10.0
 set central_channel 20.0
 set reorder_pattern u_reorder*
@@ -93,6 +98,8 @@ set tap_reach 30.0
 set rail_width 0.018
 set m5_strap {0.12 0.072 2.7 0.3}
 set m6_strap {0.288 0.096 5.4 0.513}
+# M8 straps run at the layer's largest width, 2 um, one in each gap between M6 pairs and 1 um clear of the
+# stacks that pass there, so M8 can be neither wider nor denser
 set m8_strap {2.0 10.8 3.2}
 # bumps of each net on a 40 um grid, VSS shifted from VDD by 20 um in x and y, with columns symmetric
 # about the die's centre and three rows of each net over the die's height
@@ -102,11 +109,11 @@ set bump_point_step 2.0
 set bump_origin(VDD) [list [expr {$die_width / 2 - 100}] [expr {$die_height / 2 - 50}]]
 set bump_origin(VSS) [list [expr {$die_width / 2 - 80}] [expr {$die_height / 2 - 30}]]
 # the M7 pads of stacks onto M9 are as wide as an M9 strap, and M7 takes 0.64 um across at most, so M9 runs
-# as narrow straps at an odd share of the bump pitch, which puts both nets' bumps on straps of their own
-set m9_strap [list 0.6 [expr {$bump_pitch / 17}]]
+# as narrow straps at an odd share of the bump pitch, which puts both nets' bumps on straps of their own;
+# below 0.5 um an M9 strap needs only 0.04 um to the next, so straps of 0.49 um at 1.6 um give the bump
+# pads more copper than 0.6 um straps, which need 0.5 um between them
+set m9_strap [list 0.49 [expr {$bump_pitch / 25}]]
 set cut_pitch_m6_m7 0.08
-set macro_clear_layers {}
-set macro_clear_cuts {}
 set cut_pitch_m8_m9 0.114
 
 # scan
@@ -145,13 +152,13 @@ set scan_enable_fanout 100
 # Only M5 to M7 cross the macros of the middle third, where the bus runs short of horizontal tracks, so the
 # upper layers keep their whole capacity and the lower ones a little room for pin access.
 set layer_adjustments {M2 0.15 M3 0.15 M4 0.05 M5-M7 0}
-# over the macros the supply straps and their stacks crowd M5 and M6, and the detailed router needs room there
+# The bus crosses the macros on M6 alone, and where its wires drop to the lower layers at the macros' edges
+# the detailed router runs short of M6 tracks unless the global route keeps some of them free there.
 set macro_layer_adjustments {M6 0.15}
 set route_setup_margin 10
 
 # detailed route
-# the router gives up early where wires over the macros crowd, and a time limit lets it start again while it gains
-set route_time_limit 1800
+# further calls of the router while they gain
 set route_calls 8
 
 # finish

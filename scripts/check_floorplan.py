@@ -99,7 +99,9 @@ def main():
         on_grid = (abs((x0 - core[0]) / site - round((x0 - core[0]) / site)) < 1e-3
                    and abs((y0 - core[1]) / row - round((y0 - core[1]) / row)) < 1e-3)
         item(f"macro {name} grid", on_grid, f"at {x0:.3f} {y0:.3f}")
-        flush = (y0 - core[1] < row - 1e-6 and y0 >= core[1]) or (core[3] - y1 < row - 1e-6 and y1 <= core[3])
+        # flush means within the rows that it takes to put the macro's pins on the M4 tracks
+        reach = float(settings["macro_edge_reach"])
+        flush = (y0 - core[1] < reach - 1e-6 and y0 >= core[1]) or (core[3] - y1 < reach - 1e-6 and y1 <= core[3])
         item(f"macro {name} edge", flush, f"{y0:.3f} to {y1:.3f} in a core of {core[1]:.3f} to {core[3]:.3f}")
         pin_x = x0 if orient == "R0" else x1
         facing = x1 if orient == "R0" else x0

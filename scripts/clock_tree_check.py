@@ -42,9 +42,12 @@ if {[catch {
       continue
     }
     dict set seen $name 1
-    set early [get_property $pin arrival_min_rise]
-    set late [get_property $pin arrival_max_rise]
-    set slew [get_property $pin slew_max_rise]
+    set values {}
+    foreach property {arrival_min_rise arrival_max_rise slew_max_rise} {
+      set value [get_property $pin $property]
+      lappend values [expr {$value eq "" ? "NONE" : $value}]
+    }
+    lassign $values early late slew
     set kind [expr {[get_property [get_cells -of_objects $pin] ref_name] in {@MACROS@} ? "macro" : "register"}]
     puts "PIN $kind $name $early $late $slew"
   }

@@ -7,7 +7,7 @@ import sys
 
 SETTINGS = [
     "die_width", "die_height", "core_margin", "site_width", "row_height", "target_utilization",
-    "macro_halo", "pair_channel", "central_channel", "macro_masters", "cell_lefs", "macro_lefs",
+    "macro_halo", "macro_edge_reach", "pair_channel", "central_channel", "macro_masters", "cell_lefs", "macro_lefs",
     "signal_layers", "top_signal_layer", "clock_layers", "power_layers", "pin_layers(west)",
     "pin_layers(east)", "pin_layers(north)", "pin_layers(south)", "scan_chains", "fabric_chain",
     "sync_first_stage_pattern", "scan_flop_map", "reorder_pattern", "refcount_pattern",
