@@ -522,8 +522,10 @@ The long side runs west to east, as the data does.
 The reorder block is 2 x (8.36 + 10 + 8.36) + 20 = 73.4 um wide and starts 67 um from the core's west
 edge, which leaves about 67 um on each side for the west and east logic. Each macro row is 33.6 um high,
 so the middle band between the north and south rows is 102.6 - 2 x 33.6 = 35.4 um. Macros are placed
-only in R0 or MY, on the placement grid, with a keep-out halo. Rows in the 10 um channels are too short
-for automatic tap insertion, so the floorplan script places the taps there itself.
+only in R0 or MY, on the placement grid, with a keep-out halo, and with their pins on the M4 tracks. That
+moves each macro row up to 1.2 um in from the core edge and each R0 macro up to two sites east. Rows in
+the 10 um channels are too short for automatic tap insertion, so the floorplan script places the taps
+there itself.
 
 Pins
 ----

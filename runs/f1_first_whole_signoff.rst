@@ -7,7 +7,10 @@ synthesized netlist as P1, flow scripts as they stood during the first routing a
 ``build/egr``). Earlier attempts of the detailed route had left 1,513 and then 534 router violations,
 mostly shorts and end-of-line spacing, 226 of the 534 on M6, where the supply stacks, the bus and the
 clock wires with their non-default rule meet over the macros. The layout judged here routed with no
-violation after changes to the grid over the macros and to the global-route capacity of M6 there.
+violation after changes to the grid over the macros and to the global-route capacity of M6 there, and
+with the macros moved onto the M4 tracks: with the floorplan of run P1 the router found no access point
+on any macro pin, because the pins lay half a track off the grid. The floorplan stage now does the same
+(run P2).
 
 Results of the sign-off command on that layout (``signoff run`` with the bumps of the floorplan stage as
 ``power.sources``):

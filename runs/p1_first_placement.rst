@@ -43,3 +43,7 @@ Results at the slow corner, functional mode, placement parasitics, ideal clocks:
 Placed netlist proved equal to the RTL with ``scan_en`` held at 0 (4,529 tap and buffer instances left
 out of the candidate). The floorplan check passed every item, and each stage check failed on its bad
 case. Not yet measured: hold, clock tree, routed timing, IR drop at sign-off, power.
+
+P2 repeated the placement with the macros moved onto the M4 tracks (the router had found no access point
+on any macro pin, run F1). Utilization stayed 46.00%, the worst slack became +46.5 ps (the pick
+loop) and the reference-count loop +155.2 ps; the trial global route peaked at 113%.

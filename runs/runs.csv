@@ -7,3 +7,4 @@ S1-48,trial,synthesis,48,44185,,,,,,10305,chosen
 P0-32,trial,placement,32,35907,54.8,0,,,,10544,"first placement, old die 192.78 x 96.39 um"
 P1,254bce5,placement,48,45201,43.8,0,,trial route 111% peak,,12152,die 209.52 x 104.76 um; utilization 46.00%
 F1,254bce5,route and sign-off,48,45201,42.1,0,3.1,0,0,12152,"trial layout; sign-off setup/hold at SS/FF, func mode; router violations 0; ir 16.9%/17.8%; shift slack -3.5 ns on rst_n"
+P2,254bce5,placement,48,45201,46.5,0,,trial route 113% peak,,12152,macros with their pins on the M4 tracks; refcount loop +155.2 ps; flow of commit 37b37df
