@@ -72,3 +72,39 @@ from a clean checkout (``make signoff``). The end of the report::
 
     figures: ... power_mw=132.56 period_ns=0.853 setup_slack_ns=-3.5169 hold_slack_ns=0.003077
     SIGNOFF FAIL egr_f1 (not signed off): 22 passed; failed: ir, slack, clocks, sdc, constrained, exceptions, record
+
+After F1, the same trial chain was run again with the flow of commit 37b37df (macros on the tracks, bump
+pads, a 15% reserve of M6 over the macros in global routing). The figures below are the layout tools'
+own and the project's clock tree check, not sign-off's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - F1
+     - After
+   * - setup / hold at SS, routed, extracted
+     - +42.1 / +17.5 ps (sign-off)
+     - +30.4 / +17.5 ps
+   * - hold at FF
+     - +3.1 ps (sign-off)
+     - +7.2 ps
+   * - clock skew at SS / TT / FF
+     - 92.2 / 71.8 / 60.9 ps
+     - 59.6 / 40.2 / 29.9 ps
+   * - clock-pin slew at TT
+     - 71.2 ps
+     - 52.2 ps
+   * - IR drop VDD / VSS, layout tool at 115 mW
+     - (sign-off: 16.9 / 17.8%)
+     - 1.64 / 1.36%
+   * - global route overflow after repair
+     - not recorded
+     - 1,104 tracks, all on M6 over the macros (the reserve)
+   * - router violations
+     - 0
+     - 0
+
+The global-route overflow comes only from the reserve: no gcell edge is over its real track count, and
+without the reserve the detailed route kept 51 to 871 violations. Whether the reserve stays, and the
+whole sign-off run on this layout, are the next steps.
