@@ -1,5 +1,5 @@
 source flow/settings.tcl
-source flow/helpers.tcl
+source flow/procs.tcl
 set_thread_count $threads
 
 # design at the slow and fast corners

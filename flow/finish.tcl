@@ -1,5 +1,5 @@
 source flow/settings.tcl
-source flow/helpers.tcl
+source flow/procs.tcl
 source flow/checks.tcl
 set_thread_count $threads
 

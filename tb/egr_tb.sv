@@ -439,7 +439,7 @@ module egr_tb;
     end
   end
 
-  // helpers
+  // common tasks
   task automatic wait_cycles(int count);
     repeat (count) @(sampled);
   endtask

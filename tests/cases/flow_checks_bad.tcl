@@ -1,6 +1,6 @@
 # each stage check must stop on its bad case
 source flow/settings.tcl
-source flow/helpers.tcl
+source flow/procs.tcl
 source flow/checks.tcl
 foreach lib [concat $slow_libs $macro_libs] {
   read_liberty $lib
