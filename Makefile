@@ -13,7 +13,7 @@ STAGES = floorplan place cts groute route finish
 FLOW_SHARED = $(filter-out $(STAGES:%=flow/%.tcl),$(sort $(shell find flow -type f 2>/dev/null)))
 
 .PHONY: synth floorplan place cts groute route finish equiv equiv-synth bench model signoff clean \
-  check-floorplan check-stages check-scan check-reset check-slvt check-clock picture
+  check-floorplan check-stages check-scan check-reset check-slvt check-clock picture congestion-picture
 
 # build/ may be a link to a cache folder that does not exist yet
 $(B)/logs:
@@ -63,6 +63,7 @@ equiv-run:
 # floorplan and scan targets on the placed design, and each check on its bad cases
 check-floorplan: place
 	python3 scripts/check_floorplan.py $(B)/2_place.def flow/settings.tcl --netlist $(B)/synth.v
+	cmp $(B)/bumps.toml signoff/egr.bumps.toml
 	sh tests/cases/check_floorplan_bad.sh $(B)/2_place.def
 
 check-stages: place
@@ -101,6 +102,10 @@ sim-run:
 PICTURE_STAGE ?= 2_place
 picture:
 	EGR_BUILD=$(B) EGR_STAGE=$(PICTURE_STAGE) QT_QPA_PLATFORM=offscreen openroad -exit -gui flow/picture.tcl
+
+# congestion map of the global route
+congestion-picture: groute
+	EGR_BUILD=$(B) QT_QPA_PLATFORM=offscreen openroad -exit -gui flow/congestion_picture.tcl
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench

@@ -22,15 +22,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    foreach {layer adjustment} $macro_layer_adjustments {
-      set_global_routing_region_adjustment [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]] \
-        -layer $layer -adjustment $adjustment
-    }
-  }
-}
+file delete $build_dir/4_groute_congestion.rpt $build_dir/4_groute_congestion_repair.rpt
 global_route -congestion_report_file $build_dir/4_groute_congestion.rpt -verbose
 
 # timing on the global routes
@@ -48,6 +40,15 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/4_groute_congestion_repair.rpt
 check_placement -verbose
+
+# detailed routing starts only from a global route without overflow, and the router writes the report only
+# when there is some
+if {[file exists $build_dir/4_groute_congestion_repair.rpt]} {
+  set overflow [count_violations $build_dir/4_groute_congestion_repair.rpt]
+  if {$overflow > 0} {
+    error "global route overflow on $overflow gcells, see $build_dir/4_groute_congestion_repair.rpt"
+  }
+}
 
 # timing at both corners
 estimate_parasitics -global_routing

@@ -36,6 +36,22 @@ for {set call 2} {$call <= $route_calls + 1 && $violations > 0} {incr call} {
   }
 }
 
+# Violations that the calls leave keep their places from call to call, so the nets in them lose their wires
+# and are routed again from their guides, around the wires that stand.
+for {set round 1} {$round <= $reroute_rounds && $violations > 0} {incr round} {
+  set nets [violation_nets $build_dir/5_route_drc.rpt]
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $build_dir/5_route_drc.rpt -verbose 1
+  set violations [count_violations $build_dir/5_route_drc.rpt]
+  puts "reroute round $round of [llength $nets] nets: $violations violations"
+}
+
 # saved before extraction, which drops the router's patches
 write_db $build_dir/5_route.odb
 

@@ -152,14 +152,13 @@ set scan_enable_fanout 100
 # Only M5 to M7 cross the macros of the middle third, where the bus runs short of horizontal tracks, so the
 # upper layers keep their whole capacity and the lower ones a little room for pin access.
 set layer_adjustments {M2 0.15 M3 0.15 M4 0.05 M5-M7 0}
-# The bus crosses the macros on M6 alone, and where its wires drop to the lower layers at the macros' edges
-# the detailed router runs short of M6 tracks unless the global route keeps some of them free there.
-set macro_layer_adjustments {M6 0.15}
 set route_setup_margin 10
 
 # detailed route
 # further calls of the router while they gain
 set route_calls 8
+# rounds that route the nets of the last violations again from their guides
+set reroute_rounds 3
 
 # finish
 set filler_cells [concat {*}[lmap flavor {L R SL} { list FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor }]]

@@ -1,4 +1,4 @@
-include = "signoff/egr.limits.toml"
+include = ["signoff/egr.limits.toml", "signoff/egr.bumps.toml"]
 design = "design.json"
 # the timing audit of the routed block ran past 60 minutes at the slow corner
 patience = 3
