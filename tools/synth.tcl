@@ -19,6 +19,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Resets are named, because synthesis otherwise finds them by what they do, which mapped about 1,400
+# registers with a synchronous reset in a trial of the pfc revision against 43 in the base.
+set_reset_inputs {rst_n hresetn}
+
 read_rtl -top egr {*}$env(EGR_RTL)
 read_sdc -read_dir /opt/signoff $env(EGR_SDC_FUNC)
 
