@@ -10,7 +10,8 @@ include tools/tools.mk
 
 STAMP = scripts/stamp.sh
 STAGES = floorplan place cts groute route finish
-FLOW_SHARED = $(filter-out $(STAGES:%=flow/%.tcl),$(sort $(shell find flow -type f 2>/dev/null)))
+FLOW_PICTURES = flow/picture.tcl flow/congestion_picture.tcl flow/groute_def.tcl
+FLOW_SHARED = $(filter-out $(STAGES:%=flow/%.tcl) $(FLOW_PICTURES),$(sort $(shell find flow -type f 2>/dev/null)))
 
 .PHONY: synth floorplan place cts groute route finish equiv equiv-synth bench model signoff clean \
   check-floorplan check-stages check-scan check-reset check-slvt check-clock picture congestion-picture
@@ -105,6 +106,7 @@ picture:
 
 # congestion map of the global route
 congestion-picture: groute
+	$(PNR_SCRIPT) flow/groute_def.tcl > $(B)/logs/groute_def.log
 	EGR_BUILD=$(B) QT_QPA_PLATFORM=offscreen openroad -exit -gui flow/congestion_picture.tcl
 
 bench:
