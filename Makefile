@@ -115,9 +115,13 @@ bench:
 model:
 	bash model/murphi/run.sh
 
+# sign-off and the project's own checks, all of them run whatever fails first
+SIGNOFF_ARGS ?=
 signoff: finish
-	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) --no-print-directory check-floorplan check-scan check-reset check-slvt check-clock
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory -k check-floorplan check-scan check-reset check-slvt check-clock || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(B)
