@@ -9,11 +9,11 @@ SDC_FILES = $(sort $(wildcard constraints/*.sdc))
 include tools/tools.mk
 
 STAMP = scripts/stamp.sh
-STAGES = floorplan place cts groute route finish
+STAGES = floorplan place cts groute route eco finish
 FLOW_PICTURES = flow/picture.tcl flow/congestion_picture.tcl flow/groute_def.tcl
 FLOW_SHARED = $(filter-out $(STAGES:%=flow/%.tcl) $(FLOW_PICTURES),$(sort $(shell find flow -type f 2>/dev/null)))
 
-.PHONY: synth floorplan place cts groute route finish equiv equiv-synth bench model signoff clean \
+.PHONY: synth floorplan place cts groute route eco finish equiv equiv-synth bench model signoff clean \
   check-floorplan check-stages check-scan check-reset check-slvt check-clock picture congestion-picture
 
 # build/ may be a link to a cache folder that does not exist yet
@@ -47,7 +47,8 @@ $(eval $(call layout,place,floorplan,$(B)/1_floorplan.odb,$(B)/2_place.odb $(B)/
 $(eval $(call layout,cts,place,$(B)/2_place.odb,$(B)/3_cts.odb))
 $(eval $(call layout,groute,cts,$(B)/3_cts.odb,$(B)/4_groute.odb))
 $(eval $(call layout,route,groute,$(B)/4_groute.odb,$(B)/5_route.odb))
-$(eval $(call layout,finish,route,$(B)/5_route.odb,$(B)/6_final.odb $(B)/6_final.def $(B)/6_final.v $(B)/6_final.gds))
+$(eval $(call layout,eco,route,$(B)/5_route.odb $(B)/5_route.spef,$(B)/5_eco.odb))
+$(eval $(call layout,finish,eco,$(B)/5_eco.odb,$(B)/6_final.odb $(B)/6_final.def $(B)/6_final.v $(B)/6_final.gds))
 
 # equivalence with the RTL: the synthesized netlist, and the placed one with scan stitched
 EQUIV_INPUTS = $(RTL_FILES) $(EQUIV_JOB) tools/tools.mk scripts/drop_ports.py

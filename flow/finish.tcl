@@ -11,7 +11,7 @@ foreach lib [concat $slow_libs $macro_libs] {
 foreach lib [concat $fast_libs $macro_libs] {
   read_liberty -corner fast $lib
 }
-read_db $build_dir/5_route.odb
+read_db $build_dir/5_eco.odb
 set ::clock_tree_built 1
 read_sdc $sdc_func
 source $rc_script

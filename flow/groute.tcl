@@ -22,7 +22,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-file delete $build_dir/4_groute_congestion.rpt $build_dir/4_groute_congestion_repair.rpt
+file delete $build_dir/4_groute_congestion.rpt $build_dir/4_groute_congestion_repair.rpt \
+  $build_dir/4_groute_congestion_final.rpt
 global_route -congestion_report_file $build_dir/4_groute_congestion.rpt -verbose
 
 # timing on the global routes
@@ -39,15 +40,26 @@ repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/4_groute_congestion_repair.rpt
+
+# the repairs' own routes change the parasitics, so hold is repaired once more on them
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/4_groute_congestion_repair.rpt
 check_placement -verbose
 
-# detailed routing starts only from a global route without overflow, and the router writes the report only
-# when there is some
-if {[file exists $build_dir/4_groute_congestion_repair.rpt]} {
-  set overflow [count_violations $build_dir/4_groute_congestion_repair.rpt]
-  if {$overflow > 0} {
-    error "global route overflow on $overflow gcells, see $build_dir/4_groute_congestion_repair.rpt"
-  }
+# Detailed routing starts only from a global route without overflow. The incremental route around the
+# repairs can leave a few tracks over, so the whole design is then routed globally once more. The router
+# writes the report only when there is overflow.
+set report $build_dir/4_groute_congestion_repair.rpt
+if {[file exists $report] && [count_violations $report] > 0} {
+  set report $build_dir/4_groute_congestion_final.rpt
+  file delete $report
+  global_route -congestion_report_file $report -verbose
+}
+if {[file exists $report] && [count_violations $report] > 0} {
+  error "global route overflow on [count_violations $report] gcell edges, see $report"
 }
 
 # timing at both corners

@@ -151,7 +151,7 @@ set scan_enable_fanout 100
 # global route
 # Only M5 to M7 cross the macros of the middle third, where the bus runs short of horizontal tracks, so the
 # upper layers keep their whole capacity and the lower ones a little room for pin access.
-set layer_adjustments {M2 0.15 M3 0.15 M4 0.05 M5-M7 0}
+set layer_adjustments {M2 0.10 M3 0.10 M4 0.05 M5-M7 0}
 set route_setup_margin 10
 
 # detailed route
@@ -159,6 +159,12 @@ set route_setup_margin 10
 set route_calls 8
 # rounds that route the nets of the last violations again from their guides
 set reroute_rounds 3
+
+# eco on the routed database
+# margins on the route stage's extracted wires, below which cells are added or resized and their nets routed
+# again
+set eco_setup_margin 5
+set eco_hold_margin 5
 
 # finish
 set filler_cells [concat {*}[lmap flavor {L R SL} { list FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor }]]

@@ -1,0 +1,105 @@
+source flow/settings.tcl
+source flow/procs.tcl
+set_thread_count $threads
+
+# design at the slow and fast corners, behind the tree, on the extracted wires of the route stage
+define_corners slow fast
+foreach lib [concat $slow_libs $macro_libs] {
+  read_liberty -corner slow $lib
+}
+foreach lib [concat $fast_libs $macro_libs] {
+  read_liberty -corner fast $lib
+}
+read_db $build_dir/5_route.odb
+set ::clock_tree_built 1
+read_sdc $sdc_func
+source $rc_script
+set_dont_use $dont_use
+read_spef $build_dir/5_route.spef
+report_corner_timing {slow fast}
+set block [ord::get_db_block]
+
+# Setup or hold below the stage's margins is mended on the routed database. Only new and resized cells
+# move, the nets that they touch lose their wires, and the router connects those nets again around the
+# wires that stand.
+set setup [sta::worst_slack -max -scene slow]
+set hold [sta::worst_slack -min]
+puts [format "eco: setup %.1f ps at slow, hold %.1f ps at the worse corner" $setup $hold]
+if {$setup < $eco_setup_margin || $hold < $eco_hold_margin} {
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -start_incremental
+  if {$setup < $eco_setup_margin} {
+    repair_timing -setup -setup_margin $eco_setup_margin
+  }
+  repair_timing -hold -hold_margin $eco_hold_margin
+
+  # cells that kept their master stay where they are
+  set changed {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      lappend changed $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  puts "eco: [llength $changed] new or resized cells"
+
+  set nets [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $nets] nets routed again"
+  global_route -end_incremental
+
+  lassign [split $signal_layers -] bottom_layer top_layer
+  set violations 1
+  for {set call 1} {$call <= $route_calls && $violations > 0} {incr call} {
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+      -output_drc $build_dir/5_eco_drc.rpt -verbose 1
+    set violations [count_violations $build_dir/5_eco_drc.rpt]
+    puts "eco router call $call: $violations violations"
+  }
+  if {$violations > 0} {
+    error "$violations router violations after the eco, see $build_dir/5_eco_drc.rpt"
+  }
+}
+
+# saved before extraction, which drops the router's patches
+write_db $build_dir/5_eco.odb
+
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build_dir/5_eco.spef
+read_spef $build_dir/5_eco.spef
+report_corner_timing {slow fast}
+report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -fields {fanout capacitance slew} \
+  -digits 1 > $build_dir/5_eco_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 -fields {fanout capacitance slew} \
+  -digits 1 > $build_dir/5_eco_hold.rpt
