@@ -83,11 +83,21 @@ Queue manager
 * It sends a group only after software has written that group's word.
 
 In the ``pfc`` revision, copies of a paused class keep their read contexts, and intake stops only when
-no context is free. The copies of paused classes that the queue manager has sent and that have not yet
-left must therefore number at most ``CONTEXTS`` - 16 at any time, which is 16 when ``CONTEXTS`` is 32.
-This leaves two contexts for each port's unpaused traffic, one for the packet being sent and one for the
-next. The queue manager sees the same pause events from the MAC side and must stop sending a paused class
-to that port before the bound is reached. Copies of one descriptor on unpaused ports are not held.
+no context is free. A copy sent before its class was paused is held too, so no reaction time of the queue
+manager can bound the contexts that a pause holds. The queue manager must instead limit the copies of
+lossless classes that it has sent and whose handle the block has not yet released:
+
+* at most 8 for each port and lossless class, and
+* at most ``CONTEXTS`` - 16 in all, which is 32 at ``CONTEXTS`` = 48.
+
+A copy counts against its port and lossless class from the descriptor's transfer to the handle's release,
+so a multicast descriptor counts once for each port of its group. A queue manager that does not keep the
+groups' port masks counts it against all eight ports. One paused port and class then holds at most 8
+contexts, and at least 16 stay free for lossy classes whatever is paused. Other ports and classes go on
+unless their own limits are reached. Eight copies in flight carry one port's line rate of one-cell
+packets as long as a packet is released within 96 cycles (8 packets at 12 cycles a cell), which holds at
+read latencies up to about 80 cycles. The limits take the place of a reaction time, and the queue manager
+needs no pause status from the block.
 
 Buffer manager
 ==============

@@ -429,6 +429,12 @@ in flight, which the ``pfc`` revision needs while classes are paused. Raising ``
 about 4,000 cells and lengthens the pick loop. The first-synthesis run record gives the chosen value
 with its ``logic_cells`` and its slow-corner slack in the pick loop.
 
+Because the ``pfc`` revision lengthens the same loop in the frozen floorplan, the value must also meet
+setup at the slow corner after placement with the ``pfc`` scheduler: the pause state, the registered
+paused bit of each context and the ``pfc`` start rule. Run record C1 gives that trial at 48 contexts,
++36.9 ps against +46.5 ps for the base, and about 1 ps once both netlists were synthesized with the
+resets named.
+
 Floorplan
 =========
 
@@ -620,5 +626,20 @@ The mask enters the start condition only, so a started packet always finishes. A
 paused neither starts nor holds back younger contexts of other classes, and the start rule becomes "no
 older unstarted context of the same port with an unpaused class waits". With nothing paused this is the
 base order. Each context's paused bit is registered, so the pick loop gains one gate level. Paused copies
-keep their contexts, and intake stops only when no context is free. The queue manager must therefore stop
-sending a paused class within the bound given in *Conway-EGR integration notes*, section Queue manager.
+keep their contexts, and intake stops only when no context is free. The queue manager keeps the contexts
+that pauses can hold within bounds by limiting the lossless copies that it has in flight, for each port and
+lossless class and in all, as *Conway-EGR integration notes*, section Queue manager, gives. The limits do
+not depend on how fast it reacts to a pause, because copies sent before a pause are held as well.
+
+Tests of the ``pfc`` revision, in addition to the base runs:
+
+* One paused port and class. 8 unicast class-3 copies for port 0 are accepted, port 0 then gets a class-3
+  pause of 0xFFFF quanta, and class-0 traffic for ports 1 and 2 and lossy traffic for every port must go
+  on at full rate while port 0's class 3 stays held. Port 0's other classes must go on as well.
+* Pause and resume on every port and lossless class, with code 8 to 11 events in mid-packet: a started
+  copy finishes, copies of one class leave in descriptor order, and a resume (``crd_arg`` = 0) restarts
+  the held copies within a few cycles.
+* Limits at their bounds: 32 lossless copies in flight over four paused ports and classes, and lossy
+  traffic must keep its rate with the 16 contexts left.
+* The pick loop of the ``pfc`` scheduler meets setup at the slow corner in the frozen floorplan (flow run,
+  the pick-loop report of the placement stage).

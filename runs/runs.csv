@@ -8,3 +8,4 @@ P0-32,trial,placement,32,35907,54.8,0,,,,10544,"first placement, old die 192.78 
 P1,254bce5,placement,48,45201,43.8,0,,trial route 111% peak,,12152,die 209.52 x 104.76 um; utilization 46.00%
 F1,254bce5,route and sign-off,48,45201,42.1,0,3.1,0,0,12152,"trial layout; sign-off setup/hold at SS/FF, func mode; router violations 0; ir 16.9%/17.8%; shift slack -3.5 ns on rst_n"
 P2,254bce5,placement,48,45201,46.5,0,,trial route 113% peak,,12152,macros with their pins on the M4 tracks; refcount loop +155.2 ps; flow of commit 37b37df
+C1,trial,placement,48,47065,36.9,0,,,,,"pfc pick trial (eco/pfc/sched_trial.patch), base +46.5 ps; with named resets +43.5 against +44.6"
