@@ -159,3 +159,67 @@ change. The review's own findings on the change are R13a to R13c.
        has run out of credits when a packet starts there.
      - pipeline model; a bench case is still to be written
 
+
+Second review of the plan
+=========================
+
+A second review read the plan and the requirements again, without runs, and reported the five cases
+below. Each was then shown or disproved on the design as built, by a directed bench case, a trial run or
+the specification's own rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 35 8 26 23
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R14
+     - ``pfc``: 31 unstarted class-3 copies for port 0 are accepted before port 0 gets a long class-3
+       pause. They keep their contexts, the next descriptor (class 0 for ports 1 and 2) finds too few free,
+       and intake stops every port for the whole pause, however fast the queue manager stops class 3,
+       because the plan bounds only copies sent after the pause.
+     - high
+     - The queue manager limits lossless copies in flight whatever is paused: 8 for each port and lossless
+       class, ``CONTEXTS`` - 16 in all (integration notes, section Queue manager). The block needs no new
+       pin for this.
+     - ``pfc`` test plan in the specification, section The pfc revision (not built yet)
+   * - R15
+     - A read issued before a core reset returns 150 cycles after its request, after intake has reopened
+       and the tag has been issued again, so its data is stored as a new packet's cell.
+     - high
+     - None needed in the design: the interface already requires every read to return within 128 cycles,
+       and with a reset of at least 16 cycles and the 128-cycle clear every earlier return arrives before
+       ``dsc_ready`` rises. Such returns are dropped and counted as bad tags.
+     - ``core_reset``, 104 returns at the interface's latest, 127 cycles after their read, behind a
+       16-cycle reset, with every tag issued again; seen to fail with a 32-cycle clear
+   * - R16
+     - A fabric reset clears the slave's address, write flag and data while the core side samples them
+       for a group write, so a partly cleared address overwrites another group's masks.
+     - high
+     - None needed in the design: the held command registers have no reset, and after a fabric reset the
+       slave launches nothing until the acknowledge has been low for seven ``hclk`` cycles.
+     - ``fabric_reset``, a fabric reset at every ``hclk`` edge of a GROUP write, checking the target and
+       every word that one cleared address bit could reach. Zero-delay simulation can't show bits caught
+       while they change, so the case was seen to fail on a variant in which the reset clears some of the
+       bits and the core side reads them live (the write landed on word 254).
+   * - R17
+     - A core reset of two cycles falls between two ``hclk`` edges during a register access. The slave
+       never sees it, the core side waits for the request to fall, and the bus hangs.
+     - high
+     - None needed in the design: the interface gives ``rst_n`` a minimum low time of 16 ``clk`` cycles,
+       which the slave's synchronizer always sees, and the slave then ends the access with ERROR and drops
+       its request.
+     - ``core_reset``, a 16-cycle reset at each of 11 ``hclk`` offsets and 3 phases of a CONFIG write, a
+       GROUP write and a counter read, with a bound on wait states; the bench's reset driver fails a
+       shorter reset, and with 2-cycle resets the bus was seen to hang
+   * - R18
+     - ``CONTEXTS`` is raised to the largest value whose base pick loop still meets setup, and the
+       ``pfc`` pause mask, which lengthens that loop, then misses setup in the frozen floorplan.
+     - medium
+     - The value must also meet setup with the ``pfc`` scheduler (specification, section Size). A trial at
+       48 contexts placed at +36.9 ps against the base's +46.5 ps, and at +43.5 against +44.6 with the
+       resets named in synthesis, which the synthesis script now does.
+     - run record C1

@@ -22,6 +22,16 @@ module egr_tb;
   localparam bit [11:0] CREDITS1 = 12'h038;
   localparam bit [11:0] GROUP_BASE = 12'h400;
   localparam bit [31:0] ID_VALUE = 32'h4547_5200;
+  localparam int CUT_WORD = 255;
+  localparam bit [11:0] CUT_ADDR = 12'h7fc;
+  localparam bit [31:0] CUT_START = 32'h5a5a_5a5a;
+
+  // every byte has bits both inside and outside 0xa5, so none is a part of 0xa5a5a5a5 or its complement
+  localparam bit [31:0] ALIAS_VALUES [9] = '{32'h0306_0c09, 32'h1141_8288, 32'h9028_1444, 32'h2230_60c0,
+                                            32'h0ff0_3cc3, 32'h9669_33cc, 32'h9966_55aa, 32'h7ee7_dbbd,
+                                            32'h0804_0201};
+  localparam int SWEEP_WORD = 254;
+  localparam bit [11:0] SWEEP_ADDR = 12'h7f8;
 
   // groups written by every test
   localparam int GROUP_ALL = 8;
@@ -49,6 +59,8 @@ module egr_tb;
   localparam int PHASE_ASSERT = 1;
   localparam int PHASE_HELD = 2;
   localparam int PHASE_CLEAR = 3;
+
+  localparam int MIN_RESET = 16;
 
   // ports
   logic clk = 1'b0;
@@ -188,6 +200,7 @@ module egr_tb;
   // core reset sequence, run by the cycle loop
   int reset_phase = PHASE_ASSERT;
   bit reset_request = 1'b0;
+  int requested_length = 30;
   int reset_length = 30;
   longint reset_start = 0;
   longint reset_end = 0;
@@ -271,11 +284,12 @@ module egr_tb;
         reset_request = 1'b0;
         rst_n = 1'b0;
         reset_start = cycle;
+        reset_length = requested_length;
         reset_phase = PHASE_ASSERT;
         core_ready = 1'b0;
         u_mac.enabled = 1'b0;
       end
-      if (reset_phase == PHASE_ASSERT && cycle == reset_start + 4) begin
+      if (reset_phase == PHASE_ASSERT && (cycle == reset_start + 4 || cycle == reset_start + reset_length)) begin
         model.core_reset();
         u_mac.reset();
         u_pbuf.mark_stale();
@@ -287,6 +301,10 @@ module egr_tb;
       if (reset_phase == PHASE_HELD) begin
         u_pbuf.window_hold = (cycle >= reset_start + reset_length - 2);
         if (cycle == reset_start + reset_length) begin
+          if (cycle - reset_start < MIN_RESET) begin
+            model.fail($sformatf("bench: rst_n driven low for %0d cycles, the interface needs at least %0d",
+                                 cycle - reset_start, MIN_RESET));
+          end
           rst_n = 1'b1;
           reset_end = cycle;
           reset_phase = PHASE_CLEAR;
@@ -552,10 +570,15 @@ module egr_tb;
     end
   endtask
 
+  // the slave answers normally from 2 to 3 hclk edges after edge B+2, while the clear still runs
+  task automatic wait_slave_out_of_reset();
+    wait ((reset_phase == PHASE_CLEAR || reset_phase == PHASE_RUN) && cycle >= reset_end + 12);
+  endtask
+
   task automatic start_core_reset(int length);
-    reset_length = length;
+    requested_length = length;
     reset_request = 1'b1;
-    wait (reset_phase != PHASE_RUN);
+    wait (!reset_request);
   endtask
 
   task automatic note_latency(int handle, int cell_index, inout longint worst);
@@ -681,7 +704,9 @@ module egr_tb;
     stale_count_case('h123, "count memory cleared");
     stale_count_case('h923, "count memory cleared, macro 1");
     late_return_case();
+    latest_return_case();
     reset_at_ack_case();
+    short_reset_sweep();
   endtask
 
   // a register access with a core reset started offset cycles after it
@@ -697,7 +722,7 @@ module egr_tb;
     if (!write && !error && data !== 32'd64) begin
       model.fail($sformatf("CONFIG read 0x%08h as a core reset began, 64 expected", data));
     end
-    wait (core_ready);
+    wait_slave_out_of_reset();
     reg_expect(CONFIG, 32'd64, "CONFIG after a core reset at the acknowledge");
   endtask
 
@@ -728,6 +753,7 @@ module egr_tb;
         reset_in_access(offset, pass[0] ^ offset[0], error);
       end
     end
+    wait (core_ready);
   endtask
 
   // one core reset in mid-traffic, the register write in flight started some cycles before it
@@ -909,12 +935,260 @@ module egr_tb;
     check_registers("late returns");
   endtask
 
+  // words that the cut write reaches with one address bit cleared, and word 0 (a standard word)
+  function automatic int alias_word(int index);
+    return index < 8 ? CUT_WORD & ~(1 << index) : 0;
+  endfunction
+
+  task automatic cut_setup();
+    u_ahb.clear();
+    for (int i = 0; i < 8; i++) begin
+      u_ahb.add_checked(1'b1, GROUP_BASE + 12'(4 * alias_word(i)), ALIAS_VALUES[i], 3'b010, u_ahb.CHECK_OKAY, '0,
+                        "cut setup");
+    end
+    u_ahb.add_checked(1'b1, CUT_ADDR, CUT_START, 3'b010, u_ahb.CHECK_OKAY, '0, "cut setup");
+    u_ahb.run();
+  endtask
+
+  task automatic cut_aliases_check();
+    u_ahb.clear();
+    for (int i = 0; i < 9; i++) begin
+      u_ahb.add_checked(1'b0, GROUP_BASE + 12'(4 * alias_word(i)), '0, 3'b010, u_ahb.CHECK_VALUE, ALIAS_VALUES[i],
+                        $sformatf("group word %0d after the cut writes to word %0d", alias_word(i), CUT_WORD));
+    end
+    u_ahb.run();
+  endtask
+
+  // A fabric reset of one or two cycles at every edge of a group write to word 255, up to the first edge after
+  // its response, each followed by a write on the first edge out of reset. The core side must never take an
+  // address or data that the reset is clearing, so word 255 holds the old or the new value and the words it can
+  // alias keep theirs.
+  task automatic cut_group_write_case();
+    bit [31:0] old_value;
+    bit [31:0] new_value;
+    bit [31:0] value;
+    bit ended;
+    int done;
+    int offset;
+    old_value = CUT_START;
+    done = 0;
+    ended = 1'b0;
+    for (offset = 0; offset <= 16 && !ended; offset++) begin
+      new_value = ~old_value;
+      u_ahb.clear();
+      u_ahb.add(1'b1, CUT_ADDR, new_value);
+      fork
+        u_ahb.run();
+        u_ahb.cut(offset, 1 + offset % 2);
+      join
+      ended = !u_ahb.aborted;
+      u_ahb.release_reset = 1'b1;
+      u_ahb.clear();
+      u_ahb.add_checked(1'b1, CONFIG, 32'h80 + offset, 3'b010, u_ahb.CHECK_OKAY, '0, "first write out of reset");
+      u_ahb.add(1'b0, CUT_ADDR);
+      u_ahb.add_checked(1'b0, CONFIG, '0, 3'b010, u_ahb.CHECK_VALUE, 32'h80 + offset, "first write out of reset");
+      u_ahb.run();
+      value = u_ahb.result_data[1];
+      if (u_ahb.result_error[1] || (value !== old_value && value !== new_value)) begin
+        model.fail($sformatf("group word %0d read 0x%08h after a fabric reset %0d edges into its write, %s",
+                             CUT_WORD, value, offset, $sformatf("0x%08h or 0x%08h expected", old_value, new_value)));
+      end else begin
+        done += (value === new_value);
+        old_value = value;
+      end
+
+      // A write through a cleared address bit would fill a whole word with bytes of the target's data, which
+      // no byte of the aliased words matches, so a lookup of one group in each finds it. Handle 0xe00 + 8 x
+      // offset + i in a failure names the case and the word.
+      for (int i = 0; i < 8; i++) begin
+        void'(send(4 * alias_word(i) + offset % 4, 1, 12'he00 + 8 * offset + i));
+      end
+    end
+    if (!ended) begin
+      model.fail($sformatf("group write to word %0d still waiting %0d edges after its address phase", CUT_WORD,
+                           offset - 1));
+    end
+    $display("fabric_reset: group write cut at edges 0 to %0d of its transfer, done in %0d cases", offset - 1, done);
+  endtask
+
+  // Reads issued just before a 16-cycle reset come back 127 cycles after their request, late in the clear.
+  // New packets offered from the first cycle of dsc_ready take every tag again, so a return that came after
+  // its tag was reused would put old data into a new cell.
+  task automatic latest_return_case();
+    int stale;
+    int late;
+    longint counted;
+    longint last;
+    u_mac.set_all(MODE_IMMEDIATE);
+
+    // A reset leaves the free list in tag order, and 64 reads then move tags 0 to 63 to its back. The reads
+    // before the next reset thus end with low tags, which are the first that new reads take after it.
+    start_core_reset(MIN_RESET);
+    wait (core_ready);
+    for (int p = 0; p < 8; p++) begin
+      void'(send(p, 8));
+    end
+    wait_idle(1000, "latest returns");
+
+    u_pbuf.hold = 1'b1;
+    u_pbuf.latency_min = 127;
+    u_pbuf.latency_max = 127;
+    for (int p = 0; p < 8; p++) begin
+      void'(send(p, 13));
+    end
+    wait_reads(104, 400, "latest returns");
+    start_core_reset(MIN_RESET);
+    wait (cycle >= reset_start + 5);
+    stale = u_pbuf.stale_count();
+    late = u_pbuf.age_stale(127, reset_start + reset_length + 5, cycle);
+    u_pbuf.latency_min = 16;
+    u_pbuf.latency_max = 96;
+    last = 0;
+    foreach (u_pbuf.pending[i]) begin
+      if (u_pbuf.pending[i].stale && u_pbuf.pending[i].due > last) begin
+        last = u_pbuf.pending[i].due;
+      end
+    end
+    counted = u_pbuf.stale_counted;
+    u_pbuf.hold = 1'b0;
+
+    // offered through the clear, taken when dsc_ready rises
+    for (int p = 0; p < 8; p++) begin
+      void'(send(p, 16));
+    end
+    wait (core_ready);
+    if (!ready_accept) begin
+      model.fail($sformatf("latest returns: descriptor offered through the reset not taken at dsc_ready, %0d",
+                           ready_cycle));
+    end
+    wait_idle(3000, "latest returns");
+    if (u_pbuf.stale_counted - counted != late) begin
+      model.fail($sformatf("latest returns: %0d returns of earlier reads came after the reset, %0d expected",
+                           u_pbuf.stale_counted - counted, late));
+    end
+    if (u_pbuf.reused != stale) begin
+      model.fail($sformatf("bench: new reads took %0d of the %0d tags returned from before the reset", u_pbuf.reused,
+                           stale));
+    end
+    if (u_pbuf.reuse_gap > 64) begin
+      model.fail($sformatf("bench: the closest reuse of a tag came %0d cycles after its old return, at most 64 wanted",
+                           u_pbuf.reuse_gap));
+    end
+    $display("core_reset: %0d returns 127 cycles after their read, the last at B+%0d, dsc_ready at B+%0d, %s", late,
+             last - reset_end, ready_cycle - reset_end,
+             $sformatf("tags taken again from %0d cycles after their old return", u_pbuf.reuse_gap));
+    u_ahb.clear();
+    u_ahb.add_checked(1'b0, BAD_TAG_COUNT, '0, 3'b010, u_ahb.CHECK_VALUE, model.bad_tag_count, "latest returns");
+    u_ahb.add_checked(1'b0, ERRORS, '0, 3'b010, u_ahb.CHECK_VALUE, {28'h0, model.error_bits}, "latest returns");
+    u_ahb.add_checked(1'b0, READ_COUNT, '0, 3'b010, u_ahb.CHECK_VALUE, model.read_total, "latest returns");
+    u_ahb.add_checked(1'b0, CELL_COUNT, '0, 3'b010, u_ahb.CHECK_VALUE, model.cell_total, "latest returns");
+    u_ahb.run();
+  endtask
+
+  // Core resets of the minimum width started at every hclk edge of a CONFIG write, a GROUP write and a counter
+  // read, and zero to two clk cycles later for other phases of the two clocks. Each reset comes as soon as the
+  // slave is out of the last one, during the clear.
+  task automatic short_reset_sweep();
+    bit [31:0] group_value;
+    int refused [3];
+    int longest;
+    u_mac.set_all(MODE_IMMEDIATE);
+    wait_idle(2000, "short resets");
+    group_value = 32'h3c3c_c3c3;
+    write_group_word(SWEEP_WORD, group_value);
+    refused = '{0, 0, 0};
+    longest = 0;
+    u_ahb.wait_bound = 24 + int'($ceil(MIN_RESET * period_ns / 2.5));
+    for (int offset = 0; offset <= 10; offset++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        short_reset_point(kind, offset, (offset + kind) % 3, group_value, refused[kind], longest);
+      end
+    end
+    u_ahb.wait_bound = 0;
+    $display("core_reset: short resets ended %0d CONFIG writes, %0d GROUP writes and %0d counter reads of 11 %s",
+             refused[0], refused[1], refused[2], $sformatf("with ERROR, the longest after %0d wait states", longest));
+    wait (core_ready);
+    u_ahb.clear();
+    u_ahb.add_checked(1'b0, STATUS, '0, 3'b010, u_ahb.CHECK_VALUE, 32'h0000_8001, "after the short resets");
+    u_ahb.add_checked(1'b0, CRD_RSVD_COUNT, '0, 3'b010, u_ahb.CHECK_VALUE, model.crd_rsvd_count,
+                      "after the short resets");
+    u_ahb.run();
+  endtask
+
+  // one access of the sweep, then the first accesses once the slave is out of the reset
+  task automatic short_reset_point(int kind, int offset, int delay, inout bit [31:0] group_value, inout int refused,
+                                   inout int longest);
+    bit [31:0] count;
+    bit [31:0] group_new;
+    bit [31:0] value;
+    bit error;
+    bit hung;
+    string kind_name [3];
+    string what;
+    kind_name = '{"CONFIG write", "GROUP write", "counter read"};
+    what = $sformatf("%s with a core reset %0d hclk edges and %0d cycles after its address phase", kind_name[kind],
+                     offset, delay);
+    count = model.crd_rsvd_count;
+    group_new = ~group_value;
+    u_ahb.clear();
+    case (kind)
+      0: u_ahb.add(1'b1, CONFIG, 32'h80 + offset);
+      1: u_ahb.add(1'b1, SWEEP_ADDR, group_new);
+      default: u_ahb.add(1'b0, CRD_RSVD_COUNT);
+    endcase
+    fork
+      u_ahb.run();
+      begin
+        @(u_ahb.address_out);
+        @(posedge hclk);
+        repeat (offset) @(posedge hclk);
+        repeat (delay) @(sampled);
+        start_core_reset(MIN_RESET);
+      end
+    join
+    error = u_ahb.result_error[0];
+    hung = u_ahb.aborted;
+    refused += error;
+    if (u_ahb.result_waits[0] > longest) begin
+      longest = u_ahb.result_waits[0];
+    end
+    if (kind == 2 && !error && !hung && u_ahb.result_data[0] !== count) begin
+      model.fail($sformatf("%s: OKAY with 0x%08h, the count before the reset was %0d", what, u_ahb.result_data[0],
+                           count));
+    end
+
+    // a reserved credit code makes the next counter read nonzero
+    wait_slave_out_of_reset();
+    u_mac.inject_credit(offset % 8, 1 + kind, 0);
+    u_ahb.clear();
+    case (kind)
+      0: u_ahb.add_checked(1'b0, CONFIG, '0, 3'b010, u_ahb.CHECK_VALUE, 32'd64, what);
+      1: u_ahb.add_checked(1'b0, SWEEP_ADDR, '0, 3'b010, u_ahb.CHECK_OKAY, '0, what);
+      default: begin
+        u_ahb.add_checked(1'b1, CONFIG, 32'h90 + offset, 3'b010, u_ahb.CHECK_OKAY, '0, what);
+        u_ahb.add_checked(1'b0, CONFIG, '0, 3'b010, u_ahb.CHECK_VALUE, 32'h90 + offset, what);
+      end
+    endcase
+    u_ahb.run();
+    if (kind == 1 && !hung && !u_ahb.aborted) begin
+      value = u_ahb.result_data[0];
+      if (!error && value !== group_new) begin
+        model.fail($sformatf("%s: OKAY, but the word reads 0x%08h, 0x%08h expected", what, value, group_new));
+      end else if (value !== group_value && value !== group_new) begin
+        model.fail($sformatf("%s: the word reads 0x%08h, 0x%08h or 0x%08h expected", what, value, group_value,
+                             group_new));
+      end else begin
+        group_value = value;
+      end
+    end
+  endtask
+
   // fabric reset alone in mid-traffic and mid-access
   task automatic test_fabric_reset();
     bit [31:0] data;
     bit error;
+    longint start;
     standard_groups();
-    write_group_word(200, 32'h0f0f_0f0f);
     u_mac.set_all(MODE_IMMEDIATE);
     u_mac.set_mode(2, MODE_PACED, 3);
     u_mac.set_mode(5, MODE_RANDOM);
@@ -924,7 +1198,9 @@ module egr_tb;
     feed_max_cells = 12;
     feed_depth = 6;
     feeding = 1'b1;
-    wait_cycles(300);
+    start = cycle;
+    cut_setup();
+    wait (cycle >= start + 300);
 
     // resets at every point of a register write, each followed by a write on the first edge out of reset
     for (int offset = 1; offset < 9; offset++) begin
@@ -955,20 +1231,8 @@ module egr_tb;
     reg_write(CONFIG, 32'h5a);
     reg_expect(CONFIG, 32'h5a, "fabric_reset");
 
-    // reset in the wait states of a group write
-    fork
-      u_ahb.access(1'b1, GROUP_BASE + 12'd800, 32'h1234_5678, 3'b010, data, error);
-      begin
-        repeat (3) @(negedge hclk);
-        u_ahb.hold_reset(2);
-      end
-    join
-    u_ahb.release_reset = 1'b1;
+    cut_group_write_case();
     reg_write(CONFIG, 32'ha5);
-    reg_read(GROUP_BASE + 12'd800, data);
-    if (data !== 32'h1234_5678 && data !== 32'h0f0f_0f0f) begin
-      model.fail($sformatf("group word 200 read 0x%08h after a write cut by a fabric reset", data));
-    end
 
     // no transfer is taken while hresetn is low
     u_ahb.hold_reset(2);
@@ -986,7 +1250,9 @@ module egr_tb;
     reg_expect(ID, ID_VALUE, "first read after fabric reset");
     reg_expect(CONFIG, 32'ha5, "fabric_reset");
 
-    wait_cycles(300);
+    start = cycle;
+    cut_aliases_check();
+    wait (cycle >= start + 300);
     feeding = 1'b0;
     wait_idle(4000, "fabric_reset");
     check_registers("fabric_reset");

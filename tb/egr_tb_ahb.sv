@@ -51,6 +51,8 @@ module egr_tb_ahb (
 
   bit busy = 1'b0;
   bit monitor_on = 1'b0;
+  int wait_bound = 0;
+  event address_out;
   bit release_reset = 1'b0;
   bit hready_low = 1'b0;
   longint transfers = 0;
@@ -198,6 +200,9 @@ module egr_tb_ahb (
         haddr = op_addr[address_index];
         hsize = op_size[address_index];
         hready_low = op_ready_low[address_index];
+        if (address_index == 0) begin
+          -> address_out;
+        end
       end else begin
         hsel = 1'b0;
         htrans = IDLE;
@@ -257,6 +262,14 @@ module egr_tb_ahb (
           if (hrdata !== '0) begin
             model.fail($sformatf("hrdata 0x%08h in a wait state", hrdata));
           end
+          if (wait_bound > 0 && result_waits[data_index] >= wait_bound) begin
+            model.fail($sformatf("AHB slave hung: hreadyout low for %0d cycles at 0x%03h, at most %0d allowed",
+                                 result_waits[data_index], op_addr[data_index], wait_bound - 1));
+            aborted = 1'b1;
+            hsel = 1'b0;
+            htrans = IDLE;
+            break;
+          end
           if (result_waits[data_index] > TIMEOUT) begin
             model.fail($sformatf("AHB transfer at 0x%03h not finished after %0d cycles", op_addr[data_index],
                                  TIMEOUT));
@@ -315,6 +328,14 @@ module egr_tb_ahb (
     hresetn = 1'b0;
     hsel = 1'b0;
     htrans = IDLE;
+    repeat (cycles - 1) @(negedge hclk);
+  endtask
+
+  // hresetn low from the given edge after the next list's first address phase, released by the run after it
+  task automatic cut(int edges, int cycles);
+    @(address_out);
+    repeat (edges) @(negedge hclk);
+    hresetn = 1'b0;
     repeat (cycles - 1) @(negedge hclk);
   endtask
 

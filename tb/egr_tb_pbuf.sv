@@ -48,16 +48,22 @@ module egr_tb_pbuf (
   longint returns = 0;
   longint stale_counted = 0;
 
+  // when each tag last came back from before a core reset, and how soon a new read took it
+  longint stale_time [128];
+  int reused = 0;
+  longint reuse_gap = -1;
+
   initial begin
     rdret_valid = 1'b0;
     rdret_tag = '0;
     rdret_data = '0;
     for (int i = 0; i < 128; i++) begin
       outstanding[i] = 1'b0;
+      stale_time[i] = -1;
     end
   end
 
-  function automatic void deliver(int index);
+  function automatic void deliver(int index, longint now);
     read_t item;
     item = pending[index];
     pending.delete(index);
@@ -66,6 +72,7 @@ module egr_tb_pbuf (
     rdret_data = item.data;
     returns++;
     if (item.stale) begin
+      stale_time[item.tag] = now;
       if (count_stale) begin
         model.count_bad_tag();
         stale_counted++;
@@ -102,7 +109,7 @@ module egr_tb_pbuf (
       tag = directed.pop_front();
       foreach (pending[i]) begin
         if (pending[i].tag == tag && !pending[i].stale) begin
-          deliver(i);
+          deliver(i, now);
           return;
         end
       end
@@ -129,7 +136,7 @@ module egr_tb_pbuf (
       end
     end
     if (chosen >= 0) begin
-      deliver(chosen);
+      deliver(chosen, now);
     end
   endfunction
 
@@ -155,6 +162,13 @@ module egr_tb_pbuf (
         model.fail($sformatf("bench still holds a return from before the reset for tag %0d", rdreq_tag));
       end
     end
+    if (stale_time[rdreq_tag] >= 0) begin
+      if (reuse_gap < 0 || now - stale_time[rdreq_tag] < reuse_gap) begin
+        reuse_gap = now - stale_time[rdreq_tag];
+      end
+      stale_time[rdreq_tag] = -1;
+      reused++;
+    end
     model.read_request(rdreq_handle, rdreq_cell);
     item.tag = rdreq_tag;
     item.handle = rdreq_handle;
@@ -174,8 +188,29 @@ module egr_tb_pbuf (
     end
     for (int i = 0; i < 128; i++) begin
       outstanding[i] = 1'b0;
+      stale_time[i] = -1;
     end
     directed.delete();
+    reused = 0;
+    reuse_gap = -1;
+  endfunction
+
+  // Returns of reads from before a core reset, each latency cycles after its request. One that would come
+  // before cycle first is sent at once instead, while the block still ignores returns.
+  function automatic int age_stale(int latency, longint first, longint now);
+    int late;
+    late = 0;
+    foreach (pending[i]) begin
+      if (pending[i].stale) begin
+        pending[i].due = pending[i].requested + latency;
+        if (pending[i].due < first) begin
+          pending[i].due = now;
+        end else begin
+          late++;
+        end
+      end
+    end
+    return late;
   endfunction
 
   // returns of reads from before a core reset, spread from first to last in request order; gives the
