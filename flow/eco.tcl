@@ -2,6 +2,63 @@ source flow/settings.tcl
 source flow/procs.tcl
 set_thread_count $threads
 
+# Buffers and inverters in the tree behind a port whose output slew passes the limit take the next
+# stronger cell of their kind, until the slew is met or the kind has no stronger cell. Slews come from the
+# timer, so case analysis on the port must be off. Returns the number of cells changed.
+proc upsize_tree_drivers {port limit} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set changed 0
+  set queue [list [[$block findBTerm $port] getNet]]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getIoType] ne "INPUT" || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      lappend queue [$output getNet]
+      while {[tree_net_slew [$output getNet]] > $limit} {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(BUF|INV)x(\d+)(f?)_(ASAP7_75t_\w+)$} $master -> kind size suffix tail]} {
+          break
+        }
+        set stronger ""
+        foreach candidate [$db getLibs] {
+          foreach cell [$candidate getMasters] {
+            if {[regexp "^${kind}x(\\d+)f?_${tail}\$" [$cell getName] -> other] && $other > $size
+                && ($stronger eq "" || $other < $stronger_size)} {
+              set stronger [$cell getName]
+              set stronger_size $other
+            }
+          }
+        }
+        if {$stronger eq ""} {
+          break
+        }
+        replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$stronger] 0]
+        puts "upsized [$inst getName] from $master to $stronger"
+        incr changed
+      }
+    }
+  }
+  return $changed
+}
+
+# largest slew at the pins of a net
+proc tree_net_slew {net} {
+  set worst 0
+  foreach iterm [$net getITerms] {
+    set pin [get_pins [$iterm getName]]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
 # design at the slow and fast corners, behind the tree, on the extracted wires of the route stage
 define_corners slow fast
 foreach lib [concat $slow_libs $macro_libs] {
@@ -19,13 +76,20 @@ read_spef $build_dir/5_route.spef
 report_corner_timing {slow fast}
 set block [ord::get_db_block]
 
-# Setup or hold below the stage's margins is mended on the routed database. Only new and resized cells
-# move, the nets that they touch lose their wires, and the router connects those nets again around the
-# wires that stand.
+# The functional constraints hold scan_en at 0, which leaves its buffer tree out of every electrical repair,
+# while sign-off judges slew in both modes. The limits are therefore read with scan_en free.
+unset_case_analysis [get_ports scan_en]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set_case_analysis 0 [get_ports scan_en]
+
+# Setup or hold below the stage's margins, and slew or capacitance over the limits, are mended on the routed
+# database. Only new and resized cells move, the nets that they touch lose their wires, and the router
+# connects those nets again around the wires that stand.
 set setup [sta::worst_slack -max -scene slow]
 set hold [sta::worst_slack -min]
-puts [format "eco: setup %.1f ps at slow, hold %.1f ps at the worse corner" $setup $hold]
-if {$setup < $eco_setup_margin || $hold < $eco_hold_margin} {
+puts [format "eco: setup %.1f ps at slow, hold %.1f ps at the worse corner, %d slew or capacitance violations" \
+  $setup $hold $electrical]
+if {$setup < $eco_setup_margin || $hold < $eco_hold_margin || $electrical > 0} {
   set masters [dict create]
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -36,6 +100,12 @@ if {$setup < $eco_setup_margin || $hold < $eco_hold_margin} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   global_route -start_incremental
+  if {$electrical > 0} {
+    unset_case_analysis [get_ports scan_en]
+    # held below the slow corner's 320 ps limit
+    upsize_tree_drivers scan_en 280
+    set_case_analysis 0 [get_ports scan_en]
+  }
   if {$setup < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin
   }
@@ -99,6 +169,9 @@ extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/5_eco.spef
 read_spef $build_dir/5_eco.spef
 report_corner_timing {slow fast}
+unset_case_analysis [get_ports scan_en]
+report_check_types -max_slew -max_capacitance -violators
+set_case_analysis 0 [get_ports scan_en]
 report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -fields {fanout capacitance slew} \
   -digits 1 > $build_dir/5_eco_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 -fields {fanout capacitance slew} \
