@@ -10,11 +10,11 @@ include tools/tools.mk
 
 STAMP = scripts/stamp.sh
 STAGES = floorplan place cts groute route eco finish
-FLOW_PICTURES = flow/picture.tcl flow/congestion_picture.tcl flow/groute_def.tcl
+FLOW_PICTURES = flow/picture.tcl flow/groute_guides.tcl
 FLOW_SHARED = $(filter-out $(STAGES:%=flow/%.tcl) $(FLOW_PICTURES),$(sort $(shell find flow -type f 2>/dev/null)))
 
 .PHONY: synth floorplan place cts groute route eco finish equiv equiv-synth bench model signoff clean \
-  check-floorplan check-stages check-scan check-reset check-slvt check-clock picture congestion-picture
+  check-floorplan check-stages check-scan check-reset check-slvt check-clock picture congestion-picture doc-pictures
 
 # build/ may be a link to a cache folder that does not exist yet
 $(B)/logs:
@@ -105,10 +105,19 @@ PICTURE_STAGE ?= 2_place
 picture:
 	EGR_BUILD=$(B) EGR_STAGE=$(PICTURE_STAGE) QT_QPA_PLATFORM=offscreen openroad -exit -gui flow/picture.tcl
 
-# congestion map of the global route
+# small copies of the routed layout and the congestion map for the documents, in 64 colours
+doc-pictures:
+	$(MAKE) --no-print-directory picture PICTURE_STAGE=6_final
+	convert $(B)/6_final.png -colors 64 PNG8:doc/images/egr_routed.png
+	$(MAKE) --no-print-directory congestion-picture
+	convert $(B)/4_groute_congestion.png -colors 64 PNG8:doc/images/egr_groute_congestion.png
+
+# congestion map of the global route, drawn from its guides
 congestion-picture: groute
-	$(PNR_SCRIPT) flow/groute_def.tcl > $(B)/logs/groute_def.log
-	EGR_BUILD=$(B) QT_QPA_PLATFORM=offscreen openroad -exit -gui flow/congestion_picture.tcl
+	$(PNR_SCRIPT) flow/groute_guides.tcl > $(B)/logs/groute_guides.log
+	python3 scripts/congestion_map.py $(B)/4_groute.guide $(B)/4_groute.def $(B)/4_groute_congestion.ppm \
+	  --lef $(ASAP7_LEF)/fakeregfile_128x64.lef --lef $(ASAP7_LEF)/fakeram7_256x32.lef --settings flow/settings.tcl
+	convert $(B)/4_groute_congestion.ppm $(B)/4_groute_congestion.png
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
