@@ -476,9 +476,10 @@ At 2:1 this gives a core of about 189 x 95 um. The ``pfc`` drop adds about 550 u
 counts the macros and reads about 55% for the same layout. It is not the target figure.
 
 The estimate was recomputed from the first synthesis (run records S1 and P1). With 48 contexts the
-synthesized cells take 10,447 um², and 8,333 um² once the flip-flops are counted as their scan twins and
-the netlist is mapped for placement, against 6,800 in the estimate. The outline that the floorplan
-scripts and the floorplan check take is below. It is frozen at base RTL freeze.
+synthesized cells take 10,481 um², and 8,366 um² once the flip-flops are counted as their scan twins and
+the netlist is mapped for placement, against 6,800 in the estimate (netlist of commit 8eae5fd, which names
+the resets in synthesis). The outline that the floorplan scripts and the floorplan check take is below.
+It was frozen with the base RTL (section RTL freeze).
 
 .. list-table::
    :header-rows: 1
@@ -493,7 +494,7 @@ scripts and the floorplan check take is below. It is frozen at base RTL freeze.
    * - core less the macros
      - 21,275 - 3,160 = 18,115 um²
    * - ``base`` utilization at that outline
-     - 8,333 / 18,115 = 46.0%
+     - 8,366 / 18,115 = 46.2%
    * - ``pfc`` at 8% more logic
      - about 9,000 / 18,115 = 49.7%
 
@@ -580,12 +581,14 @@ The static drop is at most 2% of the supply on each rail at the workload's power
 group table, 42 mW together. The block is the only level, so the 2% covers the whole path from the
 chip's bumps to the cells.
 
-The bumps are taken as VDD and VSS each on a 40 um grid, with VSS moved 20 um in x and in y from VDD. The
-grid is anchored at the die's lower-left corner, with VDD at (20 + 40i, 20 + 40j) um and VSS at
-(40 + 40i, 40 + 40j) um. On the estimate that gives 10 VDD and 8 VSS bumps over the die. Each bump is one
-feed point on the M9 strap of its net beneath it, and the list is the sign-off configuration's
-``power.sources``. Fed over the full length of its M9 pins, the grid would show almost no drop and the
-check could not fail.
+The bumps are taken as VDD and VSS each on a 40 um grid, with VSS moved 20 um in x and in y from VDD and
+the columns symmetric about the die's centre, which gives 18 VDD and 15 VSS bumps over the die. Each bump
+is a 16 um pad over the M9 straps, and its net is fed at points 2 um apart along every M9 strap of that net
+under the pad: 1,218 points for VDD and 1,113 for VSS. The floorplan stage writes them, and the sign-off
+configuration takes them as ``power.sources`` from ``signoff/egr.bumps.toml``, which the floorplan check
+compares with the stage's output. With one point for each bump, run F1 read about 17% of drop, and the
+points over the pads read 1.3% on a later trial layout of the same netlist. Fed over the full length of
+its M9 pins, the grid would show almost no drop and the check could not fail.
 
 Clock tree
 ==========
@@ -606,6 +609,19 @@ clock's flip-flops, so no chain mixes clocks, and no chain ends on a synchronize
 about 9,500 scan flip-flops a core chain is about 630 long, and a shift at 100 MHz takes about 6.3 us.
 The scan ports are timed at 40% of the 10 ns shift period. ``scan_en`` drives every clock gate's test
 enable and gets its own buffer tree.
+
+RTL freeze
+==========
+
+The base RTL is frozen as of commit 254bce5, the last change to ``rtl/``, and is synthesized with the
+settings of commit 8eae5fd, which name both resets. The outline of section Size derivation is frozen with
+it: die 209.52 x 104.76 um, core 207.36 x 102.60 um, long side west to east. A later change to the base
+RTL needs a reason from a report, a review finding or a failing test, and enters the design review table.
+
+Review finding R13e stays open as a known weakness of the frozen RTL. A sibling in its first cycle as a
+candidate is not waited for, so a packet whose copies become candidates in the cycle after the previous
+packet's last read can read cell 0 alone on a port that already has a credit. It costs shared reads, not
+order or data, and the multicast run's figure is not affected.
 
 The pfc revision
 ================
