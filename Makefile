@@ -85,8 +85,9 @@ check-reset: place
 	python3 scripts/reset_check.py --cells $(CELL_MODELS) --work $(DFT)/reset_netlist --netlist $(B)/2_place.v
 	sh tests/cases/reset_check_bad.sh $(CELL_MODELS) $(DFT)/reset_bad
 
-check-slvt: place
+check-slvt: finish
 	python3 scripts/slvt_share.py $(B)/2_place.def
+	python3 scripts/slvt_share.py $(B)/6_final.def
 	python3 scripts/slvt_share.py $(B)/2_place.v
 	sh tests/cases/slvt_share_bad.sh $(B)/2_place.v $(DFT)/slvt_bad
 
