@@ -103,7 +103,7 @@ copy beside it), ``frozen``, ``antenna`` (ASAP7 has no antenna rules), ``rebuilt
 
 The project's own checks after it, on the same build: floorplan and utilization (46.18%), scan shift
 through all 16 chains, the four-state reset check on the RTL and the placed netlist, the SLVT share
-(17.65% of placed cells) and the clock tree (insertion 257.2 ps mean and 290.4 ps max at SS, skew 59.6 /
+(17.65% of placed cells, and 22.45% of the final layout's, read by hand with the same script) and the clock tree (insertion 257.2 ps mean and 290.4 ps max at SS, skew 59.6 /
 49.2 / 45.8 ps at SS / TT / FF, clock-pin slew 54.0 ps at TT) all passed, and each failed on its bad
 case. The global route's congestion map (``doc/images/egr_groute_congestion.png``, drawn from its guides
 by ``make congestion-picture``) counts the nets whose guides cross each gcell against its nominal
