@@ -121,5 +121,15 @@ Lines from the report::
     figures: ... power_mw=133.64 period_ns=0.853 setup_slack_ns=0.036874 hold_slack_ns=0.009929 timed_endpoints=59834 exceptions=14 excepted_endpoints=324
     SIGNOFF FAIL egr (not signed off): 23 passed; failed: clocks, sdc, constrained, exceptions; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-Not checked here: the sign-off verdict with the corrected pending list, which needs another whole run of
-about two hours.
+F3: the same build judged again
+-------------------------------
+
+With the four rows removed (commit 8a344b9), ``make signoff`` ran again in the same clone. Every stage was
+skipped on its content hashes, so sign-off judged the same GDS, DEF and netlists, and this time compared
+its figures with ``runs/signoff.csv`` (``record``). The verdict line::
+
+    SIGNOFF PASS egr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The project's own checks after it (floorplan and utilization, scan shift, four-state reset, SLVT share and
+clock tree) all passed and failed on their bad cases, and ``make signoff`` ended with status 0 after
+82 minutes.

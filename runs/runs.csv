@@ -10,3 +10,4 @@ F1,254bce5,route and sign-off,48,45201,42.1,0,3.1,0,0,12152,"trial layout; sign-
 P2,254bce5,placement,48,45201,46.5,0,,trial route 113% peak,,12152,macros with their pins on the M4 tracks; refcount loop +155.2 ps; flow of commit 37b37df
 C1,trial,placement,48,47065,36.9,0,,,,,"pfc pick trial (eco/pfc/sched_trial.patch), base +46.5 ps; with named resets +43.5 against +44.6"
 F2,254bce5,make signoff,48,45353,36.9,0,9.9,0,0,10101,"clean checkout to GDS and sign-off; every check passed, verdict FAIL on four stale pending rows; IR 1.26% / 1.33%, 133.6 mW"
+F3,254bce5,sign-off again,48,45353,36.9,0,9.9,0,0,10101,"F2 build with the corrected pending list; SIGNOFF PASS"
