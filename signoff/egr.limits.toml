@@ -114,3 +114,8 @@ min = 990
 [[goal]]
 figure = "bench_return_to_out_cycles"
 max = 6
+
+# outline frozen at the base revision's RTL freeze, 209.52 x 104.76 um, held by both revisions
+[[goal]]
+figure = "die_area_um2"
+max = 21950
