@@ -15,8 +15,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# scan_en high is the shift mode: scan flops take SI and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
 
 # drive and load at every port
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
