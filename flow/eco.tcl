@@ -80,13 +80,14 @@ set block [ord::get_db_block]
 # while sign-off judges slew in both modes. The limits are therefore read with scan_en free.
 unset_case_analysis [get_ports scan_en]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set scan_hold [sta::worst_slack -min]
 set_case_analysis 0 [get_ports scan_en]
 
 # Setup or hold below the stage's margins, and slew or capacitance over the limits, are mended on the routed
 # database. Only new and resized cells move, the nets that they touch lose their wires, and the router
 # connects those nets again around the wires that stand.
 set setup [sta::worst_slack -max -scene slow]
-set hold [sta::worst_slack -min]
+set hold [expr {min([sta::worst_slack -min], $scan_hold)}]
 puts [format "eco: setup %.1f ps at slow, hold %.1f ps at the worse corner, %d slew or capacitance violations" \
   $setup $hold $electrical]
 if {$setup < $eco_setup_margin || $hold < $eco_hold_margin || $electrical > 0} {
@@ -110,6 +111,12 @@ if {$setup < $eco_setup_margin || $hold < $eco_hold_margin || $electrical > 0} {
     repair_timing -setup -setup_margin $eco_setup_margin
   }
   repair_timing -hold -hold_margin $eco_hold_margin
+
+  # The shift mode times scan_en, so its paths to the scan-enable pins need hold too. Hold does not depend on
+  # the period, and these paths' setup at the functional period means nothing, hence the allowance.
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations
+  set_case_analysis 0 [get_ports scan_en]
 
   # cells that kept their master stay where they are
   set changed {}
@@ -171,6 +178,7 @@ read_spef $build_dir/5_eco.spef
 report_corner_timing {slow fast}
 unset_case_analysis [get_ports scan_en]
 report_check_types -max_slew -max_capacitance -violators
+puts [format "eco: hold %.1f ps with scan_en free" [sta::worst_slack -min]]
 set_case_analysis 0 [get_ports scan_en]
 report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -fields {fanout capacitance slew} \
   -digits 1 > $build_dir/5_eco_setup.rpt
