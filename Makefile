@@ -1,8 +1,28 @@
-B ?= build/egr
+REV ?= base
 EGR_THREADS ?= 8
-SIGNOFF_CONFIG ?= signoff/egr.toml
 
+# The pfc revision builds from a copy of rtl/, tb/ and model/ with its patches applied. Its file list is
+# read from the copy when a recipe needs it, after the src step has run.
+ifeq ($(REV),base)
+B ?= build/egr
+SIGNOFF_CONFIG ?= signoff/egr.toml
 RTL_FILES ?= rtl/egr_pkg.sv $(filter-out rtl/egr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SOURCES =
+DFT = build/dft
+OWN_CHECKS = check-floorplan check-scan check-reset check-slvt check-clock
+else ifeq ($(REV),pfc)
+B ?= build/egr_pfc
+SIGNOFF_CONFIG ?= signoff/egr_pfc.toml
+SRC = $(B)/src
+RTL_FILES ?= $(SRC)/rtl/egr_pkg.sv $(filter-out $(SRC)/rtl/egr_pkg.sv,$(sort $(shell find $(SRC)/rtl -name '*.sv')))
+SOURCES = src
+DFT = $(B)/dft
+DESIGN = design_pfc.json
+OWN_CHECKS = check-floorplan check-scan check-reset check-slvt check-clock revision-match
+else
+$(error REV is base or pfc, not $(REV))
+endif
+
 SDC_FUNC = constraints/egr_func.sdc
 SDC_FILES = $(sort $(wildcard constraints/*.sdc))
 
@@ -13,8 +33,9 @@ STAGES = floorplan place cts groute route eco finish
 FLOW_PICTURES = flow/picture.tcl flow/groute_guides.tcl
 FLOW_SHARED = $(filter-out $(STAGES:%=flow/%.tcl) $(FLOW_PICTURES),$(sort $(shell find flow -type f 2>/dev/null)))
 
-.PHONY: synth floorplan place cts groute route eco finish equiv equiv-synth bench model signoff clean \
-  check-floorplan check-stages check-scan check-reset check-slvt check-clock picture congestion-picture doc-pictures
+.PHONY: src synth floorplan place cts groute route eco finish equiv equiv-synth bench model signoff clean \
+  check-floorplan check-stages check-scan check-reset check-slvt check-clock revision-match picture congestion-picture \
+  doc-pictures
 
 # build/ may be a link to a cache folder that does not exist yet
 $(B)/logs:
@@ -32,8 +53,18 @@ define staged
 	fi
 endef
 
+# pfc sources: the base's, patched by every patch of eco/pfc but the scheduler trial
+ifeq ($(REV),pfc)
+PATCHES = $(filter-out eco/pfc/sched_trial.patch,$(sort $(wildcard eco/pfc/*.patch)))
+SOURCE_FILES = $(sort $(shell find rtl tb model -type f))
+COPY_SOURCES = rm -rf $(SRC) && mkdir -p $(SRC) && cp -r rtl tb model $(SRC) \
+  $(foreach patch,$(PATCHES),&& patch -p1 --forward --no-backup-if-mismatch -d $(SRC) < $(patch))
+src: | $(B)/logs
+	$(call staged,src,$(SRC)/rtl/egr.sv,$(SOURCE_FILES) $(PATCHES),$(COPY_SOURCES))
+endif
+
 SYNTH_INPUTS = $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
-synth: | $(B)/logs
+synth: $(SOURCES) | $(B)/logs
 	$(call staged,synth,$(B)/synth.v,$(SYNTH_INPUTS),$(call SYNTHESIZE,$(B),$(RTL_FILES)))
 
 # layout stages: $(1) stage, $(2) stage before, $(3) its output, $(4) outputs
@@ -72,7 +103,6 @@ check-stages: place
 	$(PNR_SCRIPT) tests/cases/flow_checks_bad.tcl
 
 # scan shift, reset and SLVT share on the placed design, and each check on its bad case
-DFT = build/dft
 SIM_THREADS ?= 4
 CELL_MODELS = $(ASAP7)/verilog/stdcell
 
@@ -81,7 +111,7 @@ check-scan: place
 	sh tests/cases/scan_shift_bad.sh $(B)/2_place.v $(DFT)/scan/chains.txt $(CELL_MODELS) $(DFT)/scan_bad
 
 check-reset: place
-	python3 scripts/reset_check.py --cells $(CELL_MODELS) --work $(DFT)/reset
+	python3 scripts/reset_check.py --cells $(CELL_MODELS) --work $(DFT)/reset $(if $(DESIGN),--design $(DESIGN))
 	python3 scripts/reset_check.py --cells $(CELL_MODELS) --work $(DFT)/reset_netlist --netlist $(B)/2_place.v
 	sh tests/cases/reset_check_bad.sh $(CELL_MODELS) $(DFT)/reset_bad
 
@@ -120,7 +150,11 @@ congestion-picture: groute
 	  --lef $(ASAP7_LEF)/fakeregfile_128x64.lef --lef $(ASAP7_LEF)/fakeram7_256x32.lef --settings flow/settings.tcl
 	convert $(B)/4_groute_congestion.ppm $(B)/4_groute_congestion.png
 
-bench:
+# the pfc layout against the base's routed layout
+revision-match: finish
+	python3 scripts/revision_match.py build/egr/6_final.def build/egr_pfc/6_final.def
+
+bench: $(SOURCES)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
 model:
@@ -131,7 +165,7 @@ SIGNOFF_ARGS ?=
 signoff: finish
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory -k check-floorplan check-scan check-reset check-slvt check-clock || status=1; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
 	exit $$status
 
 clean:
