@@ -79,6 +79,13 @@ report_utilization
 foreach {unit patterns shares} $kept_regions {
   add_region $unit [share_box $shares] $patterns
 }
+foreach {unit patterns shares} $revision_regions {
+  if {[llength [get_cells -quiet $patterns]] > 0} {
+    add_region $unit [share_box $shares] $patterns
+  } else {
+    puts "region $unit: no cells match $patterns, not made"
+  }
+}
 foreach {unit patterns shares} $seed_regions {
   add_region $unit [share_box $shares] $patterns
 }

@@ -17,7 +17,7 @@ set_global_routing_layer_adjustment $signal_layers $route_adjustment
 
 # global placement, first with each unit in its region, then free
 global_placement -skip_routability -density $place_density
-remove_regions [lmap {name patterns shares} $kept_regions { set name }]
+remove_regions [lmap {name patterns shares} [concat $kept_regions $revision_regions] { set name }]
 global_placement -incremental -timing_driven -routability_driven -density $place_density
 
 # scan chains by location

@@ -88,6 +88,11 @@ set kept_regions [list \
   counters $counter_patterns {0.24 0.46 0.28 0.54} \
   credit {u_credit.*} {0.96 0.40 1.00 0.60} \
 ]
+# regions of units that only the pfc netlist has, made where it has their cells and kept like the ones above:
+# the pause timers west of the credit register, at mid-height between the output bank's north and south halves
+set revision_regions [list \
+  pause {u_pause.*} {0.85 0.40 0.96 0.60} \
+]
 
 # taps
 set tap_master TAPCELL_ASAP7_75t_R
