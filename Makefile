@@ -18,6 +18,8 @@ RTL_FILES ?= $(SRC)/rtl/egr_pkg.sv $(filter-out $(SRC)/rtl/egr_pkg.sv,$(sort $(s
 SOURCES = src
 DFT = $(B)/dft
 DESIGN = design_pfc.json
+# the outline is the base's, so the pfc cells may fill it up to the specification's 50 %
+FLOORPLAN_ARGS = --utilization-max 50
 OWN_CHECKS = check-floorplan check-scan check-reset check-slvt check-clock revision-match
 else
 $(error REV is base or pfc, not $(REV))
@@ -95,7 +97,7 @@ equiv-run:
 
 # floorplan and scan targets on the placed design, and each check on its bad cases
 check-floorplan: place
-	python3 scripts/check_floorplan.py $(B)/2_place.def flow/settings.tcl --netlist $(B)/synth.v
+	python3 scripts/check_floorplan.py $(B)/2_place.def flow/settings.tcl --netlist $(B)/synth.v $(FLOORPLAN_ARGS)
 	cmp $(B)/bumps.toml signoff/egr.bumps.toml
 	sh tests/cases/check_floorplan_bad.sh $(B)/2_place.def
 

@@ -5,7 +5,7 @@ import re
 import statistics
 import sys
 
-from utilization import Unreadable, core_box, layer_number, load, tcl_list, utilization
+from utilization import Unreadable, core_box, layer_number, load, tcl_list, unescape, utilization
 
 EDGES = {
     "west": ["rdreq_*", "rdret_*"],
@@ -35,6 +35,8 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("settings", nargs="?", default="flow/settings.tcl")
     parser.add_argument("--netlist")
+    parser.add_argument("--utilization-max", type=float,
+                        help="percent; the outline is given, so the utilization need only stay below this")
     args = parser.parse_args()
 
     settings, design, netlist, sizes = load(args.def_file, args.settings, args.netlist)
@@ -75,9 +77,13 @@ def main():
     value, cell_area, core_area, macro_area = utilization(settings, design, netlist, sizes)
     macro_names = [name for name, comp in components.items() if comp["master"] in macro_masters]
     target = float(settings["target_utilization"])
-    item("utilization", abs(value - target) <= 1.0,
+    if args.utilization_max is None:
+        ok, bound = abs(value - target) <= 1.0, f"target {target:.0f} +-1 %"
+    else:
+        ok, bound = value <= args.utilization_max, f"at most {args.utilization_max:.0f} %"
+    item("utilization", ok,
          f"{value:.2f} % (cells {cell_area:.1f} um2 with scan twins, core {core_area:.1f} um2, "
-         f"macros {macro_area:.1f} um2), target {target:.0f} +-1 %")
+         f"macros {macro_area:.1f} um2), {bound}")
     placed_area = sum(size(name)[0] * size(name)[1] for name, comp in components.items()
                       if comp["master"] not in macro_masters and not comp["master"].startswith(("TAPCELL", "FILLER", "DECAP")))
     print(f"note  placed cells take {100.0 * placed_area / (core_area - macro_area):.2f} % of the core less the macros")
@@ -313,6 +319,41 @@ def main():
     outside = [name for name in counters if not inside(name)]
     item("scheduler counters", len(counters) > 0 and not outside,
          f"{len(counters)} counter flops" + (f", {len(outside)} outside, first {outside[:3]}" if outside else " inside"))
+
+    # units that only one revision has stay in their own regions
+    revision = tcl_list(settings["revision_regions"])
+    for index in range(0, len(revision) - 2, 3):
+        unit, patterns = revision[index], revision[index + 1].split()
+        shares = [float(v) for v in revision[index + 2].split()]
+        region = (core[0] + shares[0] * width, core[1] + shares[1] * height,
+                  core[0] + shares[2] * width, core[1] + shares[3] * height)
+        area = f"x {region[0]:.1f} to {region[2]:.1f}, y {region[1]:.1f} to {region[3]:.1f}"
+
+        def matches(name):
+            return any(fnmatch.fnmatchcase(name, p) for p in patterns)
+
+        in_netlist = [name for _, name in netlist if matches(unescape(name))]
+        if not in_netlist:
+            print(f"note  {unit} region: the netlist has no {' '.join(patterns)} cells, so there is none")
+            continue
+        members = [name for name in components if matches(name)]
+        outside = [name for name in members
+                   if not (region[0] - 1e-3 <= box(name)[0] and box(name)[2] <= region[2] + 1e-3
+                           and region[1] - 1e-3 <= box(name)[1] and box(name)[3] <= region[3] + 1e-3)]
+        item(f"{unit} region", len(members) >= len(in_netlist) and not outside,
+             f"{len(members)} cells of {len(in_netlist)} in the netlist"
+             + (f", {len(outside)} outside {area}, first {outside[:3]}" if outside else f" inside {area}"))
+        placed = [name for name, comp in components.items()
+                  if comp["placed"] and comp["master"] not in macro_masters
+                  and region[0] <= (box(name)[0] + box(name)[2]) / 2 <= region[2]
+                  and region[1] <= (box(name)[1] + box(name)[3]) / 2 <= region[3]]
+        taps = [name for name in placed if components[name]["master"].startswith("TAPCELL")]
+        cells = sum(size(name)[0] * size(name)[1] for name in placed if name not in taps)
+        others = [name for name in placed if name not in taps and not matches(name)]
+        region_area = (region[2] - region[0]) * (region[3] - region[1])
+        print(f"note  {unit} region {area}: placed cells take {100.0 * cells / region_area:.1f} % of its "
+              f"{region_area:.1f} um2 ({cells:.1f} um2 in {len(placed) - len(taps)} cells, "
+              f"{len(others)} of them not {' '.join(patterns)}, and {len(taps)} taps)")
 
     print(f"{'FAIL' if failures else 'PASS'}  floorplan check: {len(failures)} failed")
     return 1 if failures else 0

@@ -11,7 +11,7 @@ SETTINGS = [
     "signal_layers", "top_signal_layer", "clock_layers", "power_layers", "pin_layers(west)",
     "pin_layers(east)", "pin_layers(north)", "pin_layers(south)", "scan_chains", "fabric_chain",
     "sync_first_stage_pattern", "scan_flop_map", "reorder_pattern", "refcount_pattern",
-    "group_table_pattern", "scheduler_pattern", "counter_patterns", "seed_regions",
+    "group_table_pattern", "scheduler_pattern", "counter_patterns", "seed_regions", "revision_regions",
 ]
 
 
