@@ -89,9 +89,11 @@ set kept_regions [list \
   credit {u_credit.*} {0.96 0.40 1.00 0.60} \
 ]
 # regions of units that only the pfc netlist has, made where it has their cells and kept like the ones above:
-# the pause timers west of the credit register, at mid-height between the output bank's north and south halves
+# the pause timers west of the credit register, at mid-height between the output bank's north and south halves,
+# and the scheduler's register of their pair state beside the counters, so the long wires end at the register
 set revision_regions [list \
   pause {u_pause.*} {0.85 0.40 0.96 0.60} \
+  pair_state {u_sched.pair_west_q*} {0.28 0.46 0.30 0.54} \
 ]
 
 # taps
