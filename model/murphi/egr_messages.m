@@ -7,11 +7,25 @@ const
   MAX_CELLS: 2;
   RELEASE_DEPTH: 4;
   DONE_DEPTH: HANDLES * PORTS;
+  RESETS: true;
 
   -- design switches, all true for the reviewed design
   CREDITS_SET_AT_RESET: true;
   REFCOUNT_CLEARED: true;
   RETURNS_END_IN_CLEAR: true;
+  START_SKIPS_PAUSED: true;
+
+  -- pfc: traffic classes, a pause of one lossless class on each port, the class map
+  PFC: false;
+  CLASSES: 1;
+  MAP_CHANGES: true;
+
+  -- queue manager and map change switches, all true for the integration notes' rules
+  LOSSLESS_TOTAL: 1;
+  PAIR_LIMIT: 1;
+  QM_LIMITS: true;
+  MAP_SEQUENCE: true;
+  MAP_WRITE_WAITS: true;
 
 type
   handle_t: scalarset(HANDLES);
@@ -19,6 +33,7 @@ type
   entry_t: scalarset(ENTRIES);
   port_t: 0..PORTS-1;
   cell_t: 0..MAX_CELLS-1;
+  class_t: 0..CLASSES-1;
   ncells_t: 1..MAX_CELLS;
   copies_t: 0..PORTS;
   credit_t: 0..CREDITS;
@@ -38,6 +53,9 @@ type
     ncells: ncells_t;
     left: mask_t;
     copies: copies_t;
+    class: class_t;
+    mapped: boolean;
+    lossless: boolean;
   end;
 
   context_t: record
@@ -49,6 +67,7 @@ type
     ncells: ncells_t;
     cell: cell_t;
     copies: copies_t;
+    lossless: boolean;
   end;
 
   entry_rec_t: record
@@ -91,6 +110,9 @@ type
     ncells: ncells_t;
     copies: copies_t;
     done: copies_t;
+    class: class_t;
+    mask: mask_t;
+    counted: boolean;
   end;
 
   port_expect_t: record
@@ -130,6 +152,11 @@ var
   expect: array [port_t] of port_expect_t;
   drain: boolean;
 
+  -- pfc: pair state, the block's class map and the classes that the queue manager counts as lossless
+  paused: array [port_t] of boolean;
+  class_map: array [class_t] of boolean;
+  qm_map: array [class_t] of boolean;
+
 function mask_bit(m: 0..3; p: port_t): boolean;
 begin
   return (m / (p = 0 ? 1 : 2)) % 2 = 1;
@@ -140,16 +167,63 @@ begin
   return (mask_bit(m, 0) ? 1 : 0) + (mask_bit(m, 1) ? 1 : 0);
 end;
 
+function held(c: ctx_t): boolean;
+begin
+  return PFC & ctx[c].open & !ctx[c].started & ctx[c].lossless & paused[ctx[c].port];
+end;
+
+-- no started copy on the port and no older unstarted one that is not paused
 function start_ok(c: ctx_t): boolean;
 begin
   return !exists d: ctx_t do
-    d != c & ctx[d].open & ctx[d].port = ctx[c].port & (ctx[d].started | older[d][c])
+    d != c & ctx[d].open & ctx[d].port = ctx[c].port
+    & (ctx[d].started | (older[d][c] & !(START_SKIPS_PAUSED & held(d))))
   end;
 end;
 
 function eligible(c: ctx_t): boolean;
 begin
-  return ctx[c].open & ctx[c].armed & credit[ctx[c].port] != 0 & (ctx[c].started | start_ok(c));
+  return ctx[c].open & ctx[c].armed & credit[ctx[c].port] != 0 & (ctx[c].started | (!held(c) & start_ok(c)));
+end;
+
+-- queue manager's lossless copies in flight, from transfer to release
+function qm_count(p: port_t): 0..HANDLES;
+var
+  n: 0..HANDLES;
+begin
+  n := 0;
+  for h: handle_t do
+    if hs[h].state != IDLE then
+      if hs[h].counted then
+        if hs[h].mask[p] then
+          n := n + 1;
+        end;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+function qm_total(): 0..HANDLES*PORTS;
+begin
+  return qm_count(0) + qm_count(1);
+end;
+
+function within_limits(m: 0..3): boolean;
+begin
+  return qm_total() + mask_count(m) <= LOSSLESS_TOTAL
+       & forall p: port_t do !mask_bit(m, p) | qm_count(p) < PAIR_LIMIT end;
+end;
+
+function counts_within(): boolean;
+begin
+  return qm_total() <= LOSSLESS_TOTAL & forall p: port_t do qm_count(p) <= PAIR_LIMIT end;
+end;
+
+-- a handle that may wait for as long as a pause lasts
+function waits_for_pause(h: handle_t): boolean;
+begin
+  return exists c: ctx_t do held(c) & ctx[c].handle = h end;
 end;
 
 function ring_holds(p: port_t; e: entry_t): 0..1;
@@ -227,25 +301,43 @@ begin
   undefine relq;
   relq.count := 0;
   drain := false;
+  for p: port_t do
+    paused[p] := false;
+  end;
+  -- without map changes the last class is lossless from the start
+  for t: class_t do
+    class_map[t] := PFC & !MAP_CHANGES & t = CLASSES-1;
+    qm_map[t] := class_map[t];
+  end;
 end;
 
 -- queue manager: a descriptor for an idle handle, accepted only when ready
-ruleset h: handle_t; n: ncells_t; m: 0..3 do
+ruleset h: handle_t; n: ncells_t; m: 0..3; t: class_t do
 rule "descriptor"
   phase = RUN & !drain & !dsc.valid & hs[h].state = IDLE & (m != 0 | n = 1)
+  & (!PFC | !QM_LIMITS | !qm_map[t] | within_limits(m))
 ==>
 begin
   dsc.valid := true;
   dsc.handle := h;
   dsc.ncells := n;
   dsc.copies := mask_count(m);
+  dsc.class := t;
+  dsc.mapped := false;
+  dsc.lossless := false;
   hs[h].state := BUSY;
   hs[h].ncells := n;
   hs[h].copies := mask_count(m);
   hs[h].done := 0;
+  hs[h].class := t;
+  hs[h].counted := PFC & qm_map[t] & m != 0;
   for p: port_t do
     dsc.left[p] := mask_bit(m, p);
-    if mask_bit(m, p) then
+    if PFC then
+      hs[h].mask[p] := mask_bit(m, p);
+    end;
+    -- without pauses a port's copies leave in descriptor order
+    if mask_bit(m, p) & !PFC then
       if expect[p].count = 0 then
         expect[p].cell := 0;
       end;
@@ -266,6 +358,10 @@ var
 begin
   port := dsc.left[0] ? 0 : 1;
   dsc.left[port] := false;
+  if PFC & !dsc.mapped then
+    dsc.mapped := true;
+    dsc.lossless := class_map[dsc.class];
+  end;
   ctx[c].open := true;
   ctx[c].armed := false;
   ctx[c].started := false;
@@ -274,6 +370,7 @@ begin
   ctx[c].ncells := dsc.ncells;
   ctx[c].cell := 0;
   ctx[c].copies := dsc.copies;
+  ctx[c].lossless := dsc.lossless;
   for d: ctx_t do
     older[c][d] := false;
     older[d][c] := d != c & ctx[d].open;
@@ -335,6 +432,18 @@ begin
   entry[e].handle := h;
   entry[e].copies := ctx[c].copies;
 
+  for k: ctx_t do
+    if member[k] & PFC & !ctx[k].started then
+      assert !exists d: ctx_t do
+        d != k & ctx[d].open & ctx[d].port = ctx[k].port & older[d][k] & !held(d)
+      end "copy started ahead of an older copy of its port that is not paused";
+      if expect[ctx[k].port].count = 0 then
+        expect[ctx[k].port].cell := 0;
+      end;
+      expect[ctx[k].port].handle[expect[ctx[k].port].count] := h;
+      expect[ctx[k].port].count := expect[ctx[k].port].count + 1;
+    end;
+  end;
   for k: ctx_t do
     if member[k] then
       assert ring[ctx[k].port].count < CREDITS "ring overflow";
@@ -542,7 +651,7 @@ end;
 
 -- core reset with the slice: MAC side and buffer manager are reset too, reads in flight still return
 rule "core reset"
-  phase = RUN & !drain & !stale_in_flight()
+  RESETS & phase = RUN & !drain & !stale_in_flight()
 ==>
 begin
   phase := RESET;
@@ -583,6 +692,13 @@ begin
     undefine hs[h];
     hs[h].state := IDLE;
   end;
+  for p: port_t do
+    paused[p] := false;
+  end;
+  for t: class_t do
+    class_map[t] := false;
+    qm_map[t] := false;
+  end;
 end;
 
 rule "reset ends"
@@ -605,6 +721,71 @@ begin
   end;
 end;
 
+-- MAC side: a pause event, then a resume or the timer's expiry
+ruleset p: port_t do
+rule "pause"
+  PFC & phase != RESET & !drain & !paused[p]
+==>
+begin
+  paused[p] := true;
+end;
+
+rule "pause ends"
+  PFC & phase != RESET & !drain & paused[p]
+==>
+begin
+  paused[p] := false;
+end;
+end;
+
+-- Class map change of class 0, the others keep their reset value. The queue manager counts the class
+-- as lossless, its copies in flight included, from before the write that makes it lossless until after
+-- the write that makes it lossy. Copies sent while the class was lossy bypassed the limits, so that
+-- write waits until the counts are back within them.
+ruleset t: 0..0 do
+rule "queue manager counts class as lossless"
+  PFC & MAP_CHANGES & MAP_SEQUENCE & phase = RUN & !drain & !qm_map[t] & !class_map[t]
+==>
+begin
+  qm_map[t] := true;
+  for h: handle_t do
+    if hs[h].state != IDLE & hs[h].class = t & hs[h].copies != 0 then
+      hs[h].counted := true;
+    end;
+  end;
+end;
+
+rule "class map write, lossless"
+  PFC & MAP_CHANGES & MAP_SEQUENCE & phase = RUN & !drain & qm_map[t] & !class_map[t]
+  & (!MAP_WRITE_WAITS | counts_within())
+==>
+begin
+  class_map[t] := true;
+end;
+
+rule "class map write, lossy"
+  PFC & MAP_CHANGES & MAP_SEQUENCE & phase = RUN & !drain & class_map[t]
+==>
+begin
+  class_map[t] := false;
+end;
+
+rule "queue manager counts class as lossy"
+  PFC & MAP_CHANGES & MAP_SEQUENCE & phase = RUN & !drain & qm_map[t] & !class_map[t]
+==>
+begin
+  qm_map[t] := false;
+end;
+
+rule "class map write with the count changed at once"
+  PFC & MAP_CHANGES & !MAP_SEQUENCE & phase = RUN & !drain
+==>
+begin
+  class_map[t] := !class_map[t];
+  qm_map[t] := class_map[t];
+end;
+end;
+
 -- the queue manager stops sending, so everything in flight must drain
 rule "stop descriptors"
   phase = RUN & !drain
@@ -613,8 +794,9 @@ begin
   drain := true;
 end;
 
+-- pauses keep their state while draining, so a paused copy may wait for ever
 rule "drained"
-  drain & forall h: handle_t do hs[h].state = IDLE end
+  drain & forall h: handle_t do hs[h].state = IDLE | waits_for_pause(h) end
 ==>
 begin
   drain := false;
@@ -629,6 +811,9 @@ invariant "share count matches the rings"
 
 invariant "waiting entry has its read in flight"
   forall e: entry_t do entry[e].state = WAITING -> reads[e].valid | stale[e].valid end;
+
+invariant "lossless context counted by the queue manager"
+  forall c: ctx_t do ctx[c].open & ctx[c].lossless -> hs[ctx[c].handle].counted end;
 
 invariant "queued handle has no copy left"
   forall h: handle_t do hs[h].state = QUEUED -> hs[h].done = hs[h].copies end;

@@ -15,11 +15,21 @@ for tool in rumur gcc timeout; do
   fi
 done
 
+# the pfc revision: one lossless class, class 0's map changes, class 1 stays lossy
+pfc="PFC=true CLASSES=2 CONTEXTS=3 HANDLES=2 CREDITS=1 RESETS=false"
+
 check() {
   name=$1
   shift
-  source="$here/$name.m"
   tag=$name
+  if [ $# -gt 0 ]; then
+    tag="$name-$(echo "$*" | tr ' =' '-_')"
+  fi
+  if [ "$name" = pfc ]; then
+    name=egr_messages
+    set -- $pfc "$@"
+  fi
+  source="$here/$name.m"
   threads=2
   if [ ! -f "$source" ]; then
     echo "model: no model $source" >&2
@@ -28,7 +38,6 @@ check() {
 
   # run.sh MODEL NAME=VALUE checks a changed copy, on one thread so that its counterexample is the shortest
   if [ $# -gt 0 ]; then
-    tag="$name-$(echo "$*" | tr ' =' '-_')"
     threads=${MODEL_THREADS:-1}
     cp "$source" "$work/$tag.m"
     for setting in "$@"; do
@@ -70,4 +79,6 @@ fi
 failed=0
 check egr_messages || failed=1
 check egr_pipeline || failed=1
+MODEL_THREADS=${MODEL_THREADS:-2}
+check pfc || failed=1
 exit $failed
