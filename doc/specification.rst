@@ -60,7 +60,9 @@ Units
        events.
    * - credit return (``egr_credit``)
      - Input register and code decode at the east edge. Sends registered per-port increments to the
-       scheduler.
+       scheduler, and in ``pfc`` registered pause events to the pause unit.
+   * - pause unit (``egr_pause``, ``pfc`` only)
+     - 32 pause timers with their phase counters and the pair state, beside the credit decode.
    * - reference count (``egr_refcount``)
      - Two 128 x 64 1R1W SRAMs with write mask holding 4,096 counts of 4 bits. One-cycle
        read-modify-write with word forwarding, memory clear after reset, four-entry release queue.
@@ -329,8 +331,9 @@ asserted asynchronously at the pin, passes the two synchronizer stages and one m
 leaves reset on the same edge as its master. It is timed as an AHB input. Registers that hold only data
 have no reset.
 
-The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1, both clocks run at 10 ns and every
-clock gate is held open through its test enable. In ``func``, ``scan_en`` is held at 0.
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is high, both clocks run at 10 ns and
+every clock gate is held open through its test enable. In ``func``, ``scan_en`` is held at 0. Section
+`Scan`_ gives how each mode's constraints treat it.
 
 Reset of one clock domain
 -------------------------
@@ -418,16 +421,19 @@ inputs need about 50 ps of hold at every corner.
 Size
 ====
 
-The planned size is 49,000 cells for ``base`` and 53,000 for ``pfc``, with 11 macros. ``CONTEXTS``, the
-number of read contexts, moves the size most, because the pick, the share compare and the start order all
-grow with it. It may lie between 24 and 48, and 32 are planned.
+The planned size is the measured one. ``base`` is 45,353 cells (sign-off's ``logic_cells``, with the
+sign-off synthesis settings) at ``CONTEXTS`` = 48, with 11 macros, and ``pfc`` is ``base`` plus its own
+measured drop, which run record S2 gives. ``CONTEXTS``, the number of read contexts, moves the size
+most, because the pick, the share compare and the start order all grow with it. It may lie between 24
+and 48.
 
-``CONTEXTS`` is set at the first synthesis to the value that brings ``base`` nearest 49,000 cells
-(sign-off's ``logic_cells``, with the sign-off synthesis settings), provided that the pick loop still meets
-setup at the slow corner at that value. Throughput does not depend on it. More contexts carry more copies
-in flight, which the ``pfc`` revision needs while classes are paused. Raising ``CONTEXTS`` toward 48 adds
-about 4,000 cells and lengthens the pick loop. The first-synthesis run record gives the chosen value
-with its ``logic_cells`` and its slow-corner slack in the pick loop.
+``CONTEXTS`` was set at the first synthesis to the value that brings ``base`` nearest the 49,000 cells of
+the first estimate, provided that the pick loop still meets setup at the slow corner at that value (run
+record S1). Throughput does not depend on it, and more contexts carry more copies in flight, which the
+``pfc`` revision needs while classes are paused. The value is at the top of its range, and the netlist
+stays 3,647 cells under the estimate. The design is neither padded to reach the estimate nor cut below
+its function. The ``pfc`` utilization is measured in the frozen outline against its 50% (section `Size
+derivation`_).
 
 Because the ``pfc`` revision lengthens the same loop in the frozen floorplan, the value must also meet
 setup at the slow corner after placement with the ``pfc`` scheduler: the pause state, the registered
@@ -523,6 +529,8 @@ The long side runs west to east, as the data does.
    * - east
      - Port rings, output pick, output register bank beside the east pins, credit input register. The
        reference-count pair is on the north edge with the release logic.
+   * - east, ``pfc`` only
+     - Pause unit in a region of its own beside the credit region (section `Pause unit region`_).
    * - south
      - AHB slave and register block to the west, reset synchronizers, scan ports to the east.
 
@@ -610,6 +618,13 @@ about 9,500 scan flip-flops a core chain is about 630 long, and a shift at 100 M
 The scan ports are timed at 40% of the 10 ns shift period. ``scan_en`` drives every clock gate's test
 enable and gets its own buffer tree.
 
+The ``shift`` constraints time ``scan_en`` as an input on both clocks at that 4 ns budget, so its tree
+is timed at 100 MHz, and both the scan and the data input of every flip-flop are timed in that mode. The
+``func`` constraints hold ``scan_en`` at 0 by case analysis. Holding it in both modes had left the tree
+untimed, and a slew miss on it was first seen at sign-off. The flow's electrical repairs therefore read
+the slew and capacitance limits with ``scan_en`` free, and sign-off checks setup, hold and slew of
+``shift`` with the enable timed.
+
 RTL freeze
 ==========
 
@@ -626,36 +641,200 @@ order or data, and the multicast run's figure is not affected.
 The pfc revision
 ================
 
-The ``pfc`` revision is a patch to a copy of the base RTL and tests, implemented in the frozen base
-floorplan with the outline, pins, macros and grid kept. The ID register's low byte reads 1, and no port
-is added. The logic grows by about 8% with these parts:
+The ``pfc`` revision adds priority flow control. The MAC side can pause each of four lossless classes on
+each port, and a paused class starts no new copy on that port while every other class and port goes on.
+The revision is a patch to a copy of the base RTL and tests, implemented in the frozen base floorplan
+with the outline, pins, macros and grid kept. No port is added, and the ID register's low byte reads 1.
+It adds these parts:
 
-* A pause timer for each port and lossless class, 32 timers of 16 bits. A timer counts quanta of 512 bit
-  times at 50 Gb/s (IEEE Std 802.3, Annex 31D), 10.24 ns or 12 core cycles, so 0xFFFF quanta pause a
-  class for about 786,000 cycles.
-* Pause events on credit-return codes 8 to 11, one for each lossless class. ``crd_arg`` gives the quanta,
-  and 0 resumes. These codes are no longer counted as reserved.
-* A class map register that maps each of the eight classes to a lossless class or to none.
-* A paused mask in the start condition, and status counters.
+* a class map register, which gives each of the eight traffic classes a lossless class or none,
+* pause events on credit codes 8 to 11, decoded at the east edge beside the credit decode,
+* a pause unit (``egr_pause``) with a timer for each port and lossless class,
+* a latched lossless class and a registered paused bit in each context, and the ``pfc`` start rule,
+* status registers, which *Conway-EGR interface* lists.
 
-The mask enters the start condition only, so a started packet always finishes. A context whose class is
-paused neither starts nor holds back younger contexts of other classes, and the start rule becomes "no
-older unstarted context of the same port with an unpaused class waits". With nothing paused this is the
-base order. Each context's paused bit is registered, so the pick loop gains one gate level. Paused copies
-keep their contexts, and intake stops only when no context is free. The queue manager keeps the contexts
-that pauses can hold within bounds by limiting the lossless copies that it has in flight, for each port and
-lossless class and in all, as *Conway-EGR integration notes*, section Queue manager, gives. The limits do
-not depend on how fast it reacts to a pause, because copies sent before a pause are held as well.
+A pair is one port and one lossless class. There are 32 pairs, and pair 4p + l is port p with lossless
+class l.
 
-Tests of the ``pfc`` revision, in addition to the base runs:
+Class map
+---------
 
-* One paused port and class. 8 unicast class-3 copies for port 0 are accepted, port 0 then gets a class-3
-  pause of 0xFFFF quanta, and class-0 traffic for ports 1 and 2 and lossy traffic for every port must go
-  on at full rate while port 0's class 3 stays held. Port 0's other classes must go on as well.
-* Pause and resume on every port and lossless class, with code 8 to 11 events in mid-packet: a started
-  copy finishes, copies of one class leave in descriptor order, and a resume (``crd_arg`` = 0) restarts
-  the held copies within a few cycles.
-* Limits at their bounds: 32 lossless copies in flight over four paused ports and classes, and lossy
-  traffic must keep its rate with the 16 contexts left.
-* The pick loop of the ``pfc`` scheduler meets setup at the slow corner in the frozen floorplan (flow run,
-  the pick-loop report of the placement stage).
+The descriptor's class (bits 32:30) selects one field of CLASS_MAP, which marks the class lossless and
+gives its lossless class (0 to 3). CLASS_MAP resets to 0, which makes every class lossy, so after a core
+reset the revision behaves as ``base``.
+
+The map is applied once to each descriptor, at the group lookup, before the contexts of its copies open.
+Each context latches the result when it opens, as a valid bit and a 2-bit lossless class. Pause events,
+timers and paused bits act only through the latched value, so a map write never changes an open context,
+and a copy held under its old lossless class is freed by that class's resume or expiry. A write applies
+to descriptors accepted after it, by the rule that holds for a GROUP write.
+
+Pause events and timers
+-----------------------
+
+Credit codes 8, 9, 10 and 11 are pause events for lossless class 0, 1, 2 and 3 of ``crd_port``, with
+``crd_arg`` the pause time q in quanta. The credit unit decodes them in the stage that decodes credit
+returns and registers the event (pair and q) beside its input register, so no ``crd_*`` pin reaches
+beyond the east edge.
+
+The pause unit holds a 16-bit timer and a 4-bit phase counter for each pair. A quantum is 512 bit times
+at 50 Gb/s (IEEE Std 802.3, Annex 31D), 10.24 ns, which is taken as 12 core cycles.
+
+* An event with q > 0 loads the timer with q and the phase with 0. A running timer is loaded in the same
+  way (a refresh), so a smaller q shortens the pause.
+* An event with q = 0 clears the timer (a resume).
+* While the timer runs, the phase counts 0 to 11, and the timer decrements when the phase wraps. A load
+  wins over an expiry in the same cycle.
+
+A pair is paused while its timer is not zero, so a pause lasts exactly 12q cycles from the load: 12 for
+q = 1, 24 for q = 2 and 786,420 for 0xFFFF. Each timer counts its first quantum from its own event. A
+tick shared by all timers would cut a one-quantum pause to anything from 1 to 12 cycles.
+
+Paused bits
+-----------
+
+The pair state is a 32-bit register in the pause unit with one bit for each running timer. It goes west
+registered, and a second register at the scheduler covers the distance. Each context's paused bit is
+recomputed in every cycle and registered. It is set when the context is open, its latched class is
+lossless and the pair state bit of its port and latched class is set. A context that opens takes the
+bit from the incoming port and lossless class, so a new copy of a paused pair never starts. Pause,
+refresh, resume and expiry all reach the paused bits by this one path, and the pick loop sees only the
+registered bits.
+
+Start rule
+----------
+
+An unstarted context starts only if its paused bit is clear and no older unstarted context of the same
+port with a clear paused bit waits. A port's head is therefore its oldest unstarted context with a clear
+paused bit, and it is chosen from registered state, as in the trial of run record C1. When the paused
+bit of an unstarted context of port q changes, the next cycle is a refresh cycle for q. The head of q is
+chosen again in it, and q starts no new copy in that cycle. The mask enters the start condition only, so
+a started copy always finishes. A paused copy is never its port's candidate, so lockstep never waits for
+it. With nothing paused this is the base order.
+
+On each port, a copy starts ahead of an older unstarted copy only while that older copy is paused. The
+copies of one pair leave in descriptor order, and copies that are never paused leave in descriptor order
+on their port, as in ``base``. After a class map change, copies held under the old lossless class can
+leave after later copies of the same traffic class. *Conway-EGR integration notes*, section Class map
+changes, gives the sequence that keeps the order.
+
+Contexts and the queue manager's limits
+---------------------------------------
+
+Paused copies keep their contexts, and intake stops only when no context is free. The queue manager limits
+the lossless copies that it has in flight to 6 for each pair and ``CONTEXTS`` - 16 = 32 in all, counted
+from the descriptor's transfer to the handle's release (*Conway-EGR integration notes*, section Queue
+manager). Paused copies therefore hold at most 32 contexts, whatever is paused and for however long,
+and lossy traffic always has at least 16. That is more than the 8 copies that the copy allocator opens
+for one descriptor before any of them can start, which a lossy descriptor needs while paused copies hold
+the rest. With at most four pairs paused, the paused copies hold at most 24 contexts, and every other
+pair can still have its own 6 in flight. With more pairs paused, the other pairs share what is left of
+the 32. The limits hold copies sent before a pause as well, so no reaction time of the queue manager
+enters them.
+
+Pause timing
+------------
+
+*Conway-EGR interface* gives the latency bounds at the pins. The path below meets them for an event at
+the pins in cycle C. Without the second register at the scheduler, every stage from C+4 on comes a cycle
+earlier.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Stage
+   * - C
+     - ``crd_*`` captured in the credit input register
+   * - C+1
+     - code decoded, event registered
+   * - C+2
+     - timer and phase loaded or timer cleared, held from C+3
+   * - C+3
+     - pair state register, held from C+4
+   * - C+4
+     - pair state at the scheduler, held from C+5
+   * - C+5
+     - paused bits recomputed, held from C+6. A pick in C+5 is the last that can start a copy of the pair,
+       with its read request at the pins in C+6.
+   * - C+6
+     - refresh cycle of the port when the paused bit of an unstarted context changed
+
+A pause therefore stops the pair's first reads from C+7, a cycle ahead of the bound. A resume in cycle R
+clears the paused bits from R+6, which is the refresh cycle, so the first pick can be in R+7 and its read
+at the pins in R+8. A timer loaded by an event in cycle C reaches 0 in C+3+12q, and the first read
+follows in C+8+12q. Both ends are two cycles ahead of their bounds.
+
+PAUSE_COUNT, RESUME_COUNT and EXPIRE_COUNT count in the register block, from increments that the pause
+unit sends registered. Timers loaded a multiple of 12 cycles apart share their phase and can expire in
+one cycle, so the expiry increment is the number of timers that reach 0 in that cycle. PAUSE_STATUS reads
+the pair state, and PAUSED_CONTEXTS the number of open contexts with their paused bit set.
+
+A core reset clears the timers, phases, pair state, paused bits, CLASS_MAP and the counters, and pause
+events are ignored while ``crd_*`` is. A fabric reset alone leaves the timers running and the map as it
+is.
+
+Pause unit region
+-----------------
+
+The kept credit region at the east edge is about 8.3 x 20.5 um, 170 um², and the timers' flip-flops alone
+take 184 um². The pause unit therefore has a kept region of its own, adjoining the credit region, with
+its area derived from the unit's contents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Count
+     - Area (um²)
+   * - timer and phase flip-flops at 0.36 um²
+     - 32 x 20 = 640
+     - 230
+   * - pair state and event register
+     - 54
+     - 19
+   * - decrement, phase and load logic, about 55 cells for each timer at 0.085 um²
+     - 1,760
+     - 150
+   * - pause unit
+     -
+     - about 400
+   * - region at 65% utilization
+     -
+     - about 620
+
+The region is at least 620 um², and after placement the unit's cells lie in it and fill at most 70% of
+it. The pair state and the scheduler's copy of it are one register each, so the 32 wires across the die
+have a whole cycle.
+
+Tests of the pfc revision
+-------------------------
+
+The ``pfc`` bench runs the base cases and the cases below. A case that answers a finding of the design
+review is named by it.
+
+* P1, limits and rate. A queue manager model enforces 6 copies for each pair and 32 in all. One-cell
+  lossless unicast on all ports with nothing paused is measured against the rate table of the integration
+  notes. In a second case four pairs are paused at 0xFFFF, and a fifth lossless pair must keep one cell
+  per 12 cycles at the read latencies where 6/(L + 16) is at least 1/12.
+* P2, class map writes in both directions during a 0xFFFF pause with copies held. Every handle is
+  released after the resume, the order is kept for each latched class, and intake keeps running.
+* P3, timers. Four classes of one port are paused in consecutive cycles with equal quanta, and all expire
+  and restart. A refresh falls in the expiry cycle. Pauses of 1 and 2 quanta are measured, and their
+  lengths differ by exactly 12 cycles.
+* R3, one pair paused at 0xFFFF, lossy traffic on the same port and unicast on the others, each port's
+  rate checked.
+* Quanta 0, 1, 2 and 0xFFFF. The long pause is held for 20,000 cycles and then resumed, and an RTL
+  assertion checks that a running timer decrements exactly once every 12 cycles and reaches 0 only by
+  counting, resume or reset, so that 0xFFFF lasts 786,420 cycles.
+* Each clock domain's reset alone with pauses running, and an access in the first cycle after each.
+* A credit return and a pause event for one port in consecutive cycles in both orders, and a pause event
+  in the cycle that uses the port's last credit.
+* P4, the placed and globally routed ``pfc`` layout, with no overflow and the pick loop's slack at the
+  slow corner.
+* P5, the floorplan check of the pause unit's region and its placed utilization.
+
+The protocol model checks the start rule, the limits and class map changes at message level (section
+`pfc configuration`_).
