@@ -135,18 +135,22 @@ reserved    63:33                 ignored, not checked
 Credit return
 -------------
 
-============  ===========================  ================================================================
-``crd_code``  ``crd_arg``                  Effect
-============  ===========================  ================================================================
-0             [15:6] = 0, [5:0] = 1 to 32  ``crd_port`` gains ``crd_arg[5:0]`` credits, its counter
-                                           saturating at 32
-0             any other value              ignored, CRD_BAD_COUNT and ERRORS.CRD_BAD
-1 to 15       any                          ignored, CRD_RSVD_COUNT and ERRORS.CRD_RSVD (in ``pfc``, codes 8
-                                           to 11 are pause events)
-============  ===========================  ================================================================
+=================  ===========================  ===========================================================
+``crd_code``       ``crd_arg``                  Effect
+=================  ===========================  ===========================================================
+0                  [15:6] = 0, [5:0] = 1 to 32  ``crd_port`` gains ``crd_arg[5:0]`` credits, its counter
+                                                saturating at 32
+0                  any other value              ignored, CRD_BAD_COUNT and ERRORS.CRD_BAD
+1 to 7, 12 to 15   any                          ignored, CRD_RSVD_COUNT and ERRORS.CRD_RSVD
+8 to 11, ``base``  any                          ignored, CRD_RSVD_COUNT and ERRORS.CRD_RSVD
+8 to 11, ``pfc``   q, 0 to 0xFFFF               pause event for lossless class ``crd_code`` - 8 of
+                                                ``crd_port``. q > 0 pauses the pair for 12q
+                                                cycles (PAUSE_COUNT), and q = 0 resumes it
+                                                (RESUME_COUNT).
+=================  ===========================  ===========================================================
 
 A credit returned in cycle C is held by the port's counter from cycle C+3, and a read request that uses
-it can be at the pins from cycle C+4.
+it can be at the pins from cycle C+4. Section `The pfc revision`_ gives the timing of pause events.
 
 Expected behavior
 =================
@@ -160,7 +164,7 @@ cycles. The rules are these.
    ``cout_port`` = p, with ``cout_sop`` on cell 0 and ``cout_eop`` on cell n-1. Cell i carries the data
    that the packet buffer returned for (handle, i).
 #. On each port, copies do not interleave, and they leave in the order in which their descriptors were
-   accepted.
+   accepted. In ``pfc``, a paused copy can be overtaken as section `The pfc revision`_ gives.
 #. A read request names a cell of a packet in flight. Every cell of every copy is served by exactly one
    read, and one read may serve the copies of several ports. A packet of k copies is read between n and
    k x n times. The reads that serve one copy come in cell order. A tag is not issued again before its
@@ -220,6 +224,23 @@ Ordering and collisions
        once.
    * - two returns with one tag
      - The first is accepted. A second before the tag is issued again is dropped as a bad tag.
+   * - ``pfc``: CLASS_MAP write and a descriptor
+     - A descriptor accepted at a ``clk`` edge after the ``hclk`` edge that ends the write's data phase
+       uses the new map. One accepted earlier and still in intake may use either. Copies already open
+       keep the lossless class they latched.
+   * - ``pfc``: credit return and pause event for one port in consecutive cycles, in either order
+     - Both take effect, each with its own timing.
+   * - ``pfc``: pause event in the cycle of the read request that uses the port's last credit
+     - Both take effect. The copy of that request goes on, and the pause holds the pair's later copies.
+   * - ``pfc``: pause event for a pair with a started copy
+     - The started copy finishes. Later copies of the pair wait for the end of the pause.
+   * - ``pfc``: pause event with q > 0 for a paused pair
+     - The timer is loaded again, so the pause ends 12q cycles after this event, earlier or later than
+       before.
+   * - ``pfc``: load and expiry of one timer in one cycle
+     - The load wins. The pause lasts 12q cycles from this event, and EXPIRE_COUNT does not count.
+   * - ``pfc``: resume of a pair that is not paused
+     - No effect but RESUME_COUNT.
 
 Errors and limits
 =================
@@ -240,7 +261,7 @@ Errors and limits
    * - read return with a tag not outstanding
      - dropped
      - BAD_TAG_COUNT, ERRORS.BAD_TAG
-   * - credit code 1 to 15
+   * - credit code 1 to 15 (``base``), 1 to 7 and 12 to 15 (``pfc``)
      - ignored
      - CRD_RSVD_COUNT, ERRORS.CRD_RSVD
    * - code 0 with a bad count
@@ -258,13 +279,24 @@ Errors and limits
    * - no free reorder entry
      - no read is issued
      - STATUS.FREE_ENTRIES
+   * - ``pfc``: lossless copies beyond the queue manager's limits
+     - paused copies can hold every context, and intake then holds every class until a pause ends
+     - STATUS.OPEN_CONTEXTS, PAUSED_CONTEXTS
+   * - ``pfc``: paused bits of one port's unstarted copies changing in every cycle (pause and resume in
+       alternate cycles)
+     - every cycle is a refresh cycle for the port, and it starts no copy until the changes stop
+     - PAUSE_COUNT, RESUME_COUNT
+   * - ``pfc``: CLASS_MAP bit 4i+3 written with 1
+     - ignored, reads 0
+     - not recorded
 
 Registers
 =========
 
-The registers are 32-bit words at byte addresses. Unmapped addresses (0x03C to 0x3FC and 0x800 to
-0xFFC) read 0 and ignore writes, with OKAY. Bits not listed read 0 and ignore writes, and writes to
-read-only registers are ignored. Counters are 32 bits wide, wrap, clear on core reset and ignore writes.
+The registers are 32-bit words at byte addresses. Unmapped addresses (0x03C to 0x3FC in ``base``, 0x058
+to 0x3FC in ``pfc``, and 0x800 to 0xFFC) read 0 and ignore writes, with OKAY. Bits not listed read 0 and
+ignore writes, and writes to read-only registers are ignored. Counters are 32 bits wide, wrap, clear on
+core reset and ignore writes.
 
 ==============  ==============  ======  ===============================================================
 Address         Name            Access  Contents
@@ -291,6 +323,25 @@ Address         Name            Access  Contents
                                         [8j+7:8j], bit p of a group for port p. Unknown after power-up,
                                         kept over a core reset.
 ==============  ==============  ======  ===============================================================
+
+Registers of the pfc revision
+-----------------------------
+
+``base`` leaves these addresses unmapped. A pair is port p with lossless class l, at bit 4p + l.
+
+==============  ===============  ======  ==============================================================
+Address         Name             Access  Contents
+==============  ===============  ======  ==============================================================
+0x040           CLASS_MAP        RW      for class i (0 to 7): [4i+2] lossless, [4i+1:4i] lossless
+                                         class, [4i+3] reads 0. Reset 0, every class lossy.
+0x044           PAUSE_STATUS     RO      bit 4p + l set while pair (p, l) is paused (timer not zero)
+0x048           PAUSE_COUNT      RO      pause events with q > 0
+0x04C           RESUME_COUNT     RO      pause events with q = 0
+0x050           EXPIRE_COUNT     RO      timers that reached 0 by counting, not by a resume or reset
+0x054           PAUSED_CONTEXTS  RO      [5:0] open contexts whose paused bit is set
+==============  ===============  ======  ==============================================================
+
+CRD_RSVD_COUNT counts codes 1 to 7 and 12 to 15 only, and a pause event is never counted as reserved.
 
 Responses
 ---------
@@ -356,17 +407,51 @@ sampled up to edge A+3 are real. A transfer waiting when the reset starts ends w
 transfer is executed exactly once. After the reset, BAD_TAG_COUNT and ERRORS.BAD_TAG can already record
 returns of reads issued before it.
 
-A fabric reset (``hresetn`` low at an ``hclk`` edge) leaves every core port running. From that edge the
-slave drives ``hreadyout`` = 1, ``hresp`` = 0 and ``hrdata`` = 0, and takes no transfer. A GROUP or CONFIG
-write in its wait states when ``hresetn`` falls may or may not be done. The first ``hclk`` edge that
-samples ``hresetn`` high can carry the address phase of a transfer.
+In ``pfc``, a core reset also ends every pause and clears CLASS_MAP and the ``pfc`` counters, so traffic
+starts again with every class lossy. Pause events are ignored while ``crd_*`` is.
+
+A fabric reset (``hresetn`` low at an ``hclk`` edge) leaves every core port running, and in ``pfc`` the
+timers keep running and CLASS_MAP is kept. From that edge the slave drives ``hreadyout`` = 1,
+``hresp`` = 0 and ``hrdata`` = 0, and takes no transfer. A GROUP, CONFIG or CLASS_MAP write in its wait
+states when ``hresetn`` falls may or may not be done. The first ``hclk`` edge that samples ``hresetn``
+high can carry the address phase of a transfer.
 
 The pfc revision
 ================
 
-The ``pfc`` revision has the same ports. Credit codes 8 to 11 become pause events for lossless classes 0
-to 3 of ``crd_port``, with ``crd_arg`` the pause time in quanta of 512 bit times at 50 Gb/s (12 cycles)
-and 0 resuming the class. A copy of a paused class does not start, and a started copy finishes. Per port,
-copies of one class still leave in descriptor order, and the order between classes is free once a class
-has been paused. The class map and pause status registers are placed from 0x040, which ``base`` leaves
-unmapped, and are specified with that revision.
+The ``pfc`` revision has the same ports. Credit codes 8 to 11 are pause events for lossless classes 0 to
+3 of ``crd_port``, and ``crd_arg`` is the pause time q in quanta of 512 bit times at 50 Gb/s, 12 cycles,
+with 0 resuming the pair. CLASS_MAP gives each traffic class its lossless class or none, and each copy
+takes the lossless class of its descriptor's class under the map in force when the descriptor was
+accepted (section `Ordering and collisions`_).
+
+A pause of a pair holds the copies of that port and lossless class that have not started. A started copy
+finishes, and every other class and port goes on. The bounds below are for verification, and the block
+may be faster. A pause is in force at the pins from the cycle of its event to the cycle of its resume, or
+to cycle C + 12q for an event in cycle C that is not followed by another event for the pair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Event at the pins
+     - Effect at the ``rdreq`` pins
+   * - pause with q > 0 in cycle C
+     - No copy of the pair has its first read request (cell 0) at the pins from cycle C+8 until the pause
+       is no longer in force.
+   * - resume in cycle R
+     - The oldest waiting copy of the pair has its first read request at the pins by cycle R+10, if it is
+       then its port's oldest unstarted copy that no pause holds, has a credit and a free entry, and no
+       other traffic competes.
+   * - expiry of a pause loaded in cycle C
+     - The same copy, under the same conditions, has its first read request at the pins by cycle
+       C + 12q + 10.
+   * - pauses of 1 and 2 quanta with one held copy and otherwise the same traffic
+     - The copy's first read request after the 2-quantum pause is exactly 12 cycles later than after the
+       1-quantum pause.
+
+On each port, copies still do not interleave. A copy whose first read request is at the pins in cycle T
+can leave ahead of an older copy of its port only if the older copy's pair had a pause in force in some
+cycle from T-10 to T. Copies with the same port and latched lossless class leave in descriptor order,
+and copies that no pause held leave in descriptor order on their port. After a CLASS_MAP change, a copy
+held under its old lossless class can leave after later copies of the same traffic class.
