@@ -36,11 +36,13 @@ The reset order at power-up is:
 #. Read STATUS until a read ends with OKAY and READY = 1. Reads end with ERROR while the slave still sees
    the core reset, and READY stays 0 for the 128-cycle clear of the reference counts.
 #. Write every GROUP word that traffic will use, and CONFIG if ``SHARE_WAIT`` is to differ from 64. The
-   group table holds unknown masks after power-up.
+   group table holds unknown masks after power-up. In ``pfc``, write CLASS_MAP, which resets to every
+   class lossy, and give the queue manager the same map.
 #. Let the queue manager send descriptors.
 
 The core reset drops every packet in flight without releasing its handle, so it must come with the slice
-reset. The group table keeps its contents through it. A fabric reset alone leaves traffic running.
+reset. The group table keeps its contents through it, and in ``pfc`` CLASS_MAP clears and every pause
+ends. A fabric reset alone leaves traffic, pauses and CLASS_MAP as they are.
 
 Packet buffer
 =============
@@ -68,6 +70,10 @@ MAC side
 * It takes a cell in every cycle in which ``cout_valid`` is high, with no backpressure. One port can
   receive cells in consecutive cycles.
 * It sends no reserved code. Codes 8 to 11 are pause events in the ``pfc`` revision only.
+* In ``pfc`` it sends a pause event for a port and lossless class as code 8 to 11 with the pause time in
+  quanta of 12 cycles, and 0 to resume. Credit returns and pause events share the bus, one code a cycle.
+  A pause ends by itself when its quanta have run out, so a pair that must stay paused is paused again
+  before then.
 
 A returned credit is usable by the block from the third cycle after it is at the pins. At 50 Gb/s a port
 takes a cell every 12 cycles, so 32 credits cover a credit round trip of up to 384 cycles without loss of
@@ -82,22 +88,74 @@ Queue manager
   does not check this.
 * It sends a group only after software has written that group's word.
 
-In the ``pfc`` revision, copies of a paused class keep their read contexts, and intake stops only when
-no context is free. A copy sent before its class was paused is held too, so no reaction time of the queue
-manager can bound the contexts that a pause holds. The queue manager must instead limit the copies of
-lossless classes that it has sent and whose handle the block has not yet released:
+In the ``pfc`` revision, copies of a paused pair (port and lossless class) keep their read contexts, and
+intake stops only when no context is free. A copy sent before its class was paused is held too, so no
+reaction time of the queue manager can bound the contexts that a pause holds. The queue manager instead
+limits the lossless copies that it has sent and whose handle the block has not yet released:
 
-* at most 8 for each port and lossless class, and
+* at most 6 for each pair, and
 * at most ``CONTEXTS`` - 16 in all, which is 32 at ``CONTEXTS`` = 48.
 
-A copy counts against its port and lossless class from the descriptor's transfer to the handle's release,
-so a multicast descriptor counts once for each port of its group. A queue manager that does not keep the
-groups' port masks counts it against all eight ports. One paused port and class then holds at most 8
-contexts, and at least 16 stay free for lossy classes whatever is paused. Other ports and classes go on
-unless their own limits are reached. Eight copies in flight carry one port's line rate of one-cell
-packets as long as a packet is released within 96 cycles (8 packets at 12 cycles a cell), which holds at
-read latencies up to about 80 cycles. The limits take the place of a reaction time, and the queue manager
-needs no pause status from the block.
+A copy counts against its pair from the descriptor's transfer to the handle's release, so a multicast
+descriptor counts once for each port of its group. A queue manager that does not keep the groups' port
+masks counts it against all eight ports. Paused copies then hold at most 32 contexts, whatever is paused
+and for however long, and lossy traffic always has at least 16. That is more than the 8 copies that the
+block opens for one descriptor before any of them can start, which a lossy descriptor needs while paused
+copies hold the rest. With at most four pairs paused, they hold at most 24 contexts, so every other
+lossless pair can still have its own 6 in flight. With more pairs paused, the others share what is left
+of the 32. The queue manager needs no pause status from the block for these limits.
+
+The limits also bound the rate of lossless traffic, because a copy counts for longer than it takes to
+send. A one-cell copy counts for about L + 16 cycles, where L is the read latency in cycles. The base
+revision's own bound is the reorder store, whose 128 entries are each held for about L + 6 cycles. The
+contexts bound nothing there, because a context is free once its copy's last read is issued. Line rate
+is one cell per 12 cycles on a port, 0.667 cells a cycle for eight ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - L (cycles)
+     - reorder store, 128 / (L + 6), reads a cycle
+     - lossless in all, 32 / (L + 16), one-cell copies a cycle
+     - one pair, 6 / (L + 16), one-cell copies a cycle
+   * - needed
+     - 1
+     - 0.667 (eight ports)
+     - 0.083 (one port)
+   * - 16
+     - 5.8
+     - 1.0
+     - 0.19
+   * - 32
+     - 3.4
+     - 0.667
+     - 0.125
+   * - 56
+     - 2.1
+     - 0.44
+     - 0.083
+   * - 96
+     - 1.25
+     - 0.29
+     - 0.054
+   * - 120
+     - 1.02
+     - 0.24
+     - 0.044
+
+One-cell lossless traffic therefore keeps line rate on all eight ports up to L = 32, and one pair keeps
+its own up to L = 56. A copy of n cells counts for about L + 16 + 12(n - 1) cycles while it sends n
+cells, so longer packets ease both bounds. All eight ports keep line rate while L is at most 36n - 4 (68
+for two cells), and one pair while L is at most 60n - 4 (116 for two cells).
+
+The queue manager sees only handle releases, so a lossless multicast descriptor counts all its copies
+until the last of them has left. With one port of its group paused, the copies already sent on the other
+ports still count, and four 8-port lossless descriptors held by one paused port fill the 32 and stop
+every lossless pair for the whole pause. The pins give no completion of single copies. The queue manager
+should therefore hold lossless multicast descriptors whose group includes a pair that it knows to be
+paused, which the MAC receive side can tell it. Descriptors sent before the pause are held all the same,
+and that case stays a limit of the revision.
 
 Buffer manager
 ==============
@@ -119,11 +177,42 @@ AHB master
   write that ended with ERROR because a core reset began during its wait states may or may not have been
   done, and must be written again.
 
+Class map changes
+=================
+
+In ``pfc``, CLASS_MAP can be written while traffic runs. The block applies the map once to each
+descriptor, and each copy keeps the lossless class it took. The queue manager counts with its own copy of
+the map, and the two must agree on every copy that the block takes as lossless. A descriptor accepted
+before a write and still in intake may take either map, and copies sent while a class was lossy were not
+held to the limits. A class is therefore made lossless, or moved to another lossless class, in four
+steps:
+
+#. The queue manager counts the class under its new lossless class, both the copies it has in flight and
+   every descriptor it sends from then on, and holds new descriptors of the class to the limits. Copies
+   counted under an old lossless class stay counted there.
+#. Software waits until the queue manager's counts, with those copies, are within the limits.
+#. Software writes CLASS_MAP and waits for the OKAY.
+#. The queue manager stops counting new descriptors of the class under the old lossless class. Copies
+   already counted stay counted until their release.
+
+A class is made lossy by the write first. The queue manager stops counting new descriptors of the class
+after the OKAY, and copies already counted stay counted until their release. The protocol model fails on
+each shortcut: with the count changed at the write, a copy in intake takes the lossless class
+uncounted, and with a write made while the counts are over the limits, paused copies take the contexts
+that a lossy descriptor needs.
+
+Copies held under the old lossless class leave after the pause of their old pair ends, which can be
+after later copies of the same traffic class. Where the order of a class must be kept across a change,
+CLASS_MAP is written only while the pairs of the class's old and new lossless class are paused on no port
+(their PAUSE_STATUS bits clear).
+
 Test
 ====
 
 ``scan_en`` is held at 0 in functional mode. In shift mode both clocks run at 10 ns and ``scan_en`` is 1.
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, chains 0 to 14 on ``clk`` and chain 15 on ``hclk``.
+The shift constraints time ``scan_en`` as an input at 4 ns of the 10 ns period on both clocks, as they
+do ``scan_in``, so the test controller may take up to 4 ns after a shift clock edge to drive it.
 
 Pins, layers and power
 ======================
