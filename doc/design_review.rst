@@ -184,7 +184,7 @@ the specification's own rules.
      - high
      - The queue manager limits lossless copies in flight whatever is paused: 8 for each port and lossless
        class, ``CONTEXTS`` - 16 in all (integration notes, section Queue manager). The block needs no new
-       pin for this.
+       pin for this. P1 later lowered the first limit to 6.
      - ``pfc`` test plan in the specification, section The pfc revision (not built yet)
    * - R15
      - A read issued before a core reset returns 150 cycles after its request, after intake has reopened
@@ -223,3 +223,100 @@ the specification's own rules.
        48 contexts placed at +36.9 ps against the base's +46.5 ps, and at +43.5 against +44.6 with the
        resets named in synthesis, which the synthesis script now does.
      - run record C1
+
+
+Second review of the pfc plan
+=============================
+
+The ``pfc`` plan was reviewed again against the landed base, and the five cases below were reported.
+Each changed the ``pfc`` design as the specification, section The pfc revision, now gives. The revision
+is not built yet, so the last column names the bench case or run that is to cover each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 35 8 26 23
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - The queue manager's lossless limits were 8 for each port and lossless class and 32 in all, counted
+       from transfer to handle release. Four pairs paused with 8 copies each, or port 0 paused while four
+       8-port lossless multicast descriptors wait for it, fill the 32, and every other lossless pair stops
+       for the whole pause (786,000 cycles at 0xFFFF). With nothing paused, 32 copies counted for about
+       L + 16 cycles each carry 0.44 one-cell copies a cycle at a read latency L of 56, against 0.667 for
+       line rate.
+     - high
+     - 6 for each pair and 32 in all, so four paused pairs hold at most 24 and any other pair keeps its
+       own 6. The integration notes give the rate against read latency, and the count of a multicast
+       descriptor on all its ports as a stated limit, with the queue manager holding lossless multicast
+       for a pair that it knows to be paused.
+     - ``pfc`` bench, case P1: a queue manager model enforcing the limits, the rate of one-cell lossless
+       unicast with nothing paused, and a fifth pair's rate with four pairs paused at 0xFFFF
+   * - P2
+     - A class map write with copies in flight left held contexts that no event of their new class would
+       free, or held contexts that the queue manager did not count.
+     - high
+     - Each context latches its lossless class when it opens, and a map write applies to descriptors
+       accepted after it. The integration notes give the change sequence, which counts the class before
+       the write and keeps the order.
+     - ``pfc`` bench, case P2: map writes in both directions during a 0xFFFF pause with copies held;
+       protocol model, ``pfc`` switches ``MAP_SEQUENCE`` and ``MAP_WRITE_WAITS``
+   * - P3
+     - Expiry and refresh had no defined path into the registered paused bits, and a 12-cycle tick shared
+       by all timers cut a one-quantum pause to anything from 1 to 12 cycles.
+     - high
+     - Each context's paused bit is recomputed in every cycle and registered, off the pick loop, from the
+       32-bit pair state and the latched class. A load wins over an expiry, and each timer has its own
+       phase, so its first quantum counts from the event.
+     - ``pfc`` bench, case P3: four classes of one port paused in consecutive cycles, a refresh in the
+       expiry cycle, and pauses of 1 and 2 quanta measured; the RTL assertion on the timers
+   * - P4
+     - The scheduler trial of run C1 wired the ``crd_*`` pins from the east edge straight into the west
+       scheduler.
+     - medium
+     - Pause events are decoded and registered at the east edge beside the credit decode, and the
+       registered 32-bit pair state goes west.
+     - placed and globally routed ``pfc`` layout with no overflow, and the pick loop's slack at the slow
+       corner; floorplan check of the regions
+   * - P5
+     - The kept credit region at the east edge, about 8.3 x 20.5 um, cannot hold 32 timers of 16 bits,
+       about 184 um² of flip-flops.
+     - medium
+     - The pause unit has a kept region of its own beside the credit region, at least 620 um², derived from
+       its contents in the specification, section Pause unit region.
+     - floorplan check of the ``pfc`` regions and their placed utilization
+
+Findings on the landed base
+===========================
+
+These two findings came from reading the signed-off base.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 35 8 26 23
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - L1
+     - ``scan_en`` was timed in no mode, since both modes held it by case analysis. A slew miss on its
+       buffer tree was found only by sign-off.
+     - medium
+     - Done. The ``shift`` mode times ``scan_en`` as an input at its 4 ns budget at 100 MHz, and ``func``
+       keeps its case analysis. The flow's repairs read the limits with ``scan_en`` free.
+     - sign-off timing and slew of the ``shift`` mode (next sign-off run)
+   * - L3
+     - At ``CONTEXTS`` = 48 the base has 45,353 ``logic_cells`` against the specification's estimate of
+       49,000, and the planned ``pfc`` size rested on the same estimate.
+     - low
+     - The specification, section Size, gives the planned size as measured: the base at 45,353, and
+       ``pfc`` as the base plus its measured drop. The context count is at the top of its accepted range,
+       and the size is neither padded nor the function cut. The ``pfc`` utilization is measured in the
+       frozen outline against 50%.
+     - run F2 for the base; run record S2 for the ``pfc`` synthesis; utilization of the placed ``pfc``
+       layout
