@@ -3,11 +3,13 @@ Protocol model check
 
 The read, reorder and release protocol is checked by two Murphi models in ``model/murphi``, which the
 model checker Rumur (Debian package ``rumur``, version 2025.02.02) explores exhaustively. ``make model``
-runs ``model/murphi/run.sh``. The script generates each verifier with unpacked states, which take more
-memory (233 MB in ``make model``) and less time, compiles it with ``gcc -O2 -mcx16`` and runs it on two
+runs ``model/murphi/run.sh``, which checks both models and the message model once more in its ``pfc``
+configuration. The script generates each verifier with unpacked states, which take more memory
+(234 MB in ``make model``) and less time, compiles it with ``gcc -O2 -mcx16`` and runs it on two
 threads, and it fails on any error, on a deadlock and on a run longer than 300 s. It is not part of CI.
 ``model/murphi/run.sh MODEL NAME=VALUE`` checks a copy of one model with constants changed, on one thread
-so that its counterexample is the shortest.
+so that its counterexample is the shortest, and ``model/murphi/run.sh pfc NAME=VALUE`` does the same
+for the ``pfc`` configuration.
 
 Both models are as small as they can be while requests still meet on every shared resource: two ports,
 three handles, two contexts, two reorder entries and packets of one or two cells. The queue manager sends
@@ -73,6 +75,33 @@ are merged into their neighbours. The model is otherwise cycle for cycle with se
      - one register, so a cell is at the pins in cycle 4 instead of 5
    * - descriptor intake and group table
      - left out, the descriptor arrives in the copy allocator's input register
+
+pfc configuration
+-----------------
+
+With ``PFC`` set, the message model has one lossless class on each port, so that a pair is a port. The
+MAC side pauses a pair at any time and ends the pause at any time, which stands for a resume and an
+expiry alike. A pause event on a paused pair changes nothing at this level, so refreshes have no rule of
+their own. Descriptors carry class 0 or 1. Class 1 stays lossy. Class 0 starts lossy, as after reset,
+and is made lossless and lossy again by the sequence of *Conway-EGR integration notes*, section Class
+map changes. The copy allocator applies the map when it opens a descriptor's first copy, which is the
+latest time that the rule for descriptors in intake allows, and each context latches the result. The
+queue manager counts each lossless copy from the descriptor's transfer to the handle's release, and it
+sends a lossless descriptor only within its limits.
+
+The limits are scaled to the model's three contexts. At most one lossless copy may be in flight in all,
+so two contexts, enough for one descriptor's copies, stay for lossy traffic. The limit for each pair is
+also one, which has no effect of its own at this size. Each port has 1 credit and a ring of 1, there are 2 handles and packets
+of 1 or 2 cells, and the core reset is left out, because the base configuration covers it.
+``run.sh`` gives these settings in its ``pfc`` line.
+
+The configuration adds three checks to those below. A copy starts only when every older unstarted copy
+of its port is paused, and a port's expected cells are taken in start order instead of descriptor order.
+Every open context whose latched class is lossless belongs to a handle that the queue manager counts.
+When the queue manager stops, the pauses stay as they are for ever, and every handle must still be
+released, except one with an unstarted copy of a paused pair. The stop can come in any state, so this
+covers a lossy descriptor that waits for a context while paused copies hold the others, for however
+long the pause lasts.
 
 Checks
 ------
@@ -144,13 +173,14 @@ The sections above leave these points open, and the models settle them as follow
 Results
 -------
 
-Both models pass as shipped. A switch marked with a finding of the design review restores that fault, and
-the two unmarked ones of the message model break a rule of section `Reset of one clock domain`_. Each of
-them fails as expected. ``SHARE_FROM_FIRST_CYCLE`` widens the lockstep check, and the last three rows are
-larger or changed checks that pass. The first two rows are from one ``make model`` on two threads, which
-took 242 s in all with generation and compilation. The other rows give the arguments of
-``model/murphi/run.sh`` that made them. All ran on the build machine, and the seconds are those that
-Rumur reports.
+Both models and the ``pfc`` configuration pass as shipped. A switch marked with a finding of the design
+review restores that fault. The two unmarked switches of the message model break a rule of section
+`Reset of one clock domain`_, and the two unmarked ``pfc`` switches break a rule of *Conway-EGR
+integration notes*, sections Queue manager and Class map changes. Each of them fails as expected.
+``SHARE_FROM_FIRST_CYCLE`` widens the lockstep check, and the last three rows are larger or changed checks
+that pass. The first three rows are from one ``make model`` on two threads, which took 262 s in all with
+generation and compilation. The other rows give the arguments of ``model/murphi/run.sh`` that made them.
+All ran on the build machine, and the seconds are those that Rumur reports.
 
 .. list-table::
    :header-rows: 1
@@ -163,11 +193,15 @@ Rumur reports.
    * - ``make model``, messages
      - no error, no deadlock
      - 2,354,608
-     - 79
+     - 65
    * - ``make model``, pipeline
      - no error, no deadlock
      - 3,123,016
-     - 134
+     - 110
+   * - ``make model``, ``pfc``
+     - no error, no deadlock
+     - 2,293,668
+     - 61
    * - ``egr_pipeline FORWARD_BY_WORD=false`` (R1)
      - handle released before its last copy left
      - 63,695
@@ -196,6 +230,26 @@ Rumur reports.
      - read return for an entry that is not waiting
      - 15,942
      - 1
+   * - ``pfc START_SKIPS_PAUSED=false`` (R3)
+     - deadlock
+     - 37,996
+     - 2
+   * - ``pfc QM_LIMITS=false`` (R14)
+     - deadlock
+     - 132,467
+     - 5
+   * - ``pfc MAP_SEQUENCE=false`` (P2)
+     - lossless context not counted by the queue manager
+     - 171
+     - 0
+   * - ``pfc LOSSLESS_TOTAL=2``
+     - deadlock
+     - 108,560
+     - 4
+   * - ``pfc MAP_WRITE_WAITS=false``
+     - deadlock
+     - 112,673
+     - 5
    * - ``egr_pipeline SHARE_FROM_FIRST_CYCLE=true``
      - copies parted before the share wait ran out
      - 1,516
@@ -281,15 +335,51 @@ bit can be registered from next-cycle terms of the pick (a copy opened on a port
 and the oldest unstarted context of a port whose started context issues its last cell), which keeps the
 start order out of the hold term as the present bit does.
 
+The ``pfc`` switches gave these counterexamples, at message level.
+
+Paused copy in the start order
+  With the base start rule, handle 1 of class 0 for port 0 opens lossless while port 0 is paused, and
+  lossy handle 0 for port 0 opens behind it. Handle 0 waits for the older copy, which waits for the end
+  of the pause, and while the queue manager is stopped the pause never ends.
+
+No limits
+  Both ports are paused and class 0 is made lossless. A class-0 descriptor for both ports takes two of
+  the three contexts, and the lossy descriptor after it, also for both ports, opens its first copy in
+  the last context and waits for a second for as long as the pauses last.
+
+Reserve below one descriptor
+  With two lossless copies allowed in three contexts, the same case arises within the limits. The paused
+  copies hold two contexts, and a lossy descriptor for both ports cannot open its second copy. The
+  design's reserve of 16 contexts holds the 8 copies of one descriptor twice over.
+
+Map write with the count changed at once
+  Handle 1 of class 0 for port 0 is sent while the class is lossy, so it is not counted. The map write,
+  with the change of counting, comes before the copy allocator opens the handle's copy, which latches
+  the lossless class and is held by no count. A descriptor accepted before the write and still in intake
+  may take either map, so counting must begin before the write.
+
+Map write before the counts are within the limits
+  Handle 1 of class 0 for both ports is sent while the class is lossy, and both ports are paused. The
+  queue manager then counts it, which puts its counts over the limits, and a write made at once lets its
+  two copies open lossless and paused. A lossy descriptor for both ports then waits for a context as in
+  the case without limits. The write must wait until the counts, with the class's copies in flight, are
+  within the limits.
+
 What the models leave out
 -------------------------
 
-The models leave out the register path and the fabric reset, the group table and its register access, the
-class field and the ``pfc`` pause mask, and descriptors with ``ncells`` = 0, which take the empty mask
-path. They have 2 of the 8 ports, 2 of the 24 to 48 contexts, 2 of the 128 entries, 3 of the 4,096
-handles, 2 of the 16 nibbles of a count word, at most 2 of the 32 credits and 2 of the 255 cells of a
-packet, and ``SHARE_WAIT`` is 2 instead of 64. With two contexts the copies of one descriptor fill the
-context table, so every sibling is its port's candidate, and only the three-context run above meets a
-sibling that is not. The pipeline model has no reset, which the message model covers, and the message
-model has no timing, which the pipeline model covers. Throughput is measured by the testbench, and not
-here.
+The models leave out the register path and the fabric reset, the group table and its register access,
+and descriptors with ``ncells`` = 0, which take the empty mask path. They have 2 of the 8 ports, 2 of
+the 24 to 48 contexts, 2 of the 128 entries, 3 of the 4,096 handles, 2 of the 16 nibbles of a count
+word, at most 2 of the 32 credits and 2 of the 255 cells of a packet, and ``SHARE_WAIT`` is 2 instead of
+64. With two contexts the copies of one descriptor fill the context table, so every sibling is its port's
+candidate, and only the three-context run above meets a sibling that is not. The pipeline model has no
+reset, which the message model covers, and the message model has no timing, which the pipeline model
+covers. Throughput is measured by the testbench, and not here.
+
+Only the ``pfc`` configuration has classes and pauses. It leaves out the timers and their timing, the
+refresh cycle, a second lossless class on a port (and so a class moved between lossless classes), a core
+reset with pauses running, and the per-pair limit, which has no effect at one lossless copy in all.
+Whether a fifth pair keeps its rate while four are paused, and what a lossless multicast descriptor that
+counts on every port of its group costs the other pairs, follow from the queue manager's counts alone
+and are left to the testbench, which also measures the latency of pauses.
