@@ -345,8 +345,8 @@ diff -ruN a/rtl/egr_pause.sv b/rtl/egr_pause.sv
 +      end
 +    end
 +
-+    // checks: the pair state follows the timer, and a timer without an event
-+    // moves only by one, exactly 12 cycles after its last load or decrement
++    // The pair state follows the timer. Without an event a timer moves only
++    // by one, exactly 12 cycles after its last load or decrement.
 +    logic [QUANTA_W-1:0] quanta_was;
 +    logic [QUANTA_W-1:0] loaded_was;
 +    logic hit_was;
