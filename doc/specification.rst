@@ -736,35 +736,32 @@ Pause timing
 ------------
 
 *Conway-EGR interface* gives the latency bounds at the pins. The path below meets them for an event at
-the pins in cycle C. Without the second register at the scheduler, every stage from C+4 on comes a cycle
-earlier.
+the pins in cycle C. A register stage that is clocked at edge n holds its new value in cycle n.
 
 .. list-table::
    :header-rows: 1
    :widths: 12 88
 
-   * - Cycle
+   * - Edge
      - Stage
    * - C
      - ``crd_*`` captured in the credit input register
    * - C+1
-     - code decoded, event registered
+     - code decoded, event (pair and q) registered
    * - C+2
-     - timer and phase loaded or timer cleared, held from C+3
+     - timer and phase loaded, or timer cleared, and the pair state bit set or cleared with it
    * - C+3
-     - pair state register, held from C+4
+     - pair state registered again at the scheduler
    * - C+4
-     - pair state at the scheduler, held from C+5
-   * - C+5
-     - paused bits recomputed, held from C+6. A pick in C+5 is the last that can start a copy of the pair,
-       with its read request at the pins in C+6.
-   * - C+6
-     - refresh cycle of the port when the paused bit of an unstarted context changed
+     - paused bits registered, and the port's refresh flag with them
 
-A pause therefore stops the pair's first reads from C+7, a cycle ahead of the bound. A resume in cycle R
-clears the paused bits from R+6, which is the refresh cycle, so the first pick can be in R+7 and its read
-at the pins in R+8. A timer loaded by an event in cycle C reaches 0 in C+3+12q, and the first read
-follows in C+8+12q. Both ends are two cycles ahead of their bounds.
+A pick in cycle C+3 is the last that can start a copy of the pair, with its read request at the pins in
+C+4, so a pause stops the pair's first reads from C+5, three cycles ahead of the bound. Cycle C+4 is the
+refresh cycle of the port. A resume in cycle R clears the paused bits at edge R+4, the first pick can be
+in R+5 and its read request is at the pins in R+6. A timer loaded at edge C+2 reaches 0 at edge
+C+2+12q, and the first read follows in C+6+12q. Both ends are four cycles ahead of their bounds. These
+cycles were measured on the RTL with a directed simulation: the last first read of a paused pair at C+4,
+the first read after a resume at R+6, and after q = 1, 2 and 3 quanta at C+18, C+30 and C+42.
 
 PAUSE_COUNT, RESUME_COUNT and EXPIRE_COUNT count in the register block, from increments that the pause
 unit sends registered. Timers loaded a multiple of 12 cycles apart share their phase and can expire in
