@@ -11,3 +11,6 @@ P2,254bce5,placement,48,45201,46.5,0,,trial route 113% peak,,12152,macros with t
 C1,trial,placement,48,47065,36.9,0,,,,,"pfc pick trial (eco/pfc/sched_trial.patch), base +46.5 ps; with named resets +43.5 against +44.6"
 F2,254bce5,make signoff,48,45353,36.9,0,9.9,0,0,10101,"clean checkout to GDS and sign-off; every check passed, verdict FAIL on four stale pending rows; IR 1.26% / 1.33%, 133.6 mW"
 F3,254bce5,sign-off again,48,45353,36.9,0,9.9,0,0,10101,"F2 build with the corrected pending list; SIGNOFF PASS"
+F4,254bce5,sign-off,48,45353,,,,0,0,,"scan_en timed in shift: shift setup -4867 ps (cross-clock bound took scan_en in), shift hold -17.9 ps, reset crossings unlisted in shift; stopped after timing"
+F5,254bce5,sign-off,48,45353,,0,,0,,,"after commit 4faa8ce: slack 36 of 36 and crossings 9 of 9 pass; gate simulation build timed out under load; stopped"
+S2,pfc 5f7a5b4,synthesis,48,52914,,,,,,11446,"first pfc synthesis: +7561 logic cells, +1056 flip-flops, +9.2% area"
