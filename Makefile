@@ -33,11 +33,12 @@ include tools/tools.mk
 STAMP = scripts/stamp.sh
 STAGES = floorplan place cts groute route eco finish
 FLOW_PICTURES = flow/picture.tcl flow/groute_guides.tcl
-FLOW_SHARED = $(filter-out $(STAGES:%=flow/%.tcl) $(FLOW_PICTURES),$(sort $(shell find flow -type f 2>/dev/null)))
+FLOW_VIEWS = $(wildcard flow/views_*.tcl)
+FLOW_SHARED = $(filter-out $(STAGES:%=flow/%.tcl) $(FLOW_PICTURES) $(FLOW_VIEWS),$(sort $(shell find flow -type f 2>/dev/null)))
 
 .PHONY: src synth floorplan place cts groute route eco finish equiv equiv-synth bench model signoff clean \
   check-floorplan check-stages check-scan check-reset check-slvt check-clock revision-match picture congestion-picture \
-  doc-pictures
+  doc-pictures views views-run views-copy views-check
 
 # build/ may be a link to a cache folder that does not exist yet
 $(B)/logs:
@@ -169,6 +170,44 @@ signoff: finish
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
 	exit $$status
+
+# hand-off views of the finished layout in $(B)/views, for the modes and corners that sign-off judges;
+# views-copy puts the text views beside the others of the revision in views/
+VIEWS = $(B)/views
+VIEWS_NAME = $(notdir $(B))
+VIEW_CORNERS = SS TT FF
+SIGNOFF_OUT = build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
+VIEW_MODES = $(shell python3 scripts/signoff_modes.py $(SIGNOFF_CONFIG))
+VIEW_SDC = $(shell python3 scripts/signoff_modes.py $(SIGNOFF_CONFIG) $(1))
+VIEW_TEXT = egr.lef $(VIEW_CORNERS:%=egr_%.lib) $(VIEW_MODES:%=egr_%.sdc) egr_pin_order.tcl egr_pins.csv checksums.txt
+VIEWS_THREADS ?= $(EGR_THREADS)
+VIEW_SCRIPT = EGR_VIEWS=$(VIEWS) $(PNR_SCRIPT) -log $(VIEWS)/work/$(1).log flow/views_$(2).tcl > /dev/null
+VIEWS_INPUTS = $(B)/6_final.odb $(B)/6_final.v $(B)/6_final.gds $(FLOW_VIEWS) $(FLOW_SHARED) \
+  $(foreach mode,$(VIEW_MODES),$(call VIEW_SDC,$(mode))) $(SIGNOFF_CONFIG) scripts/resolve_sdc.py scripts/signoff_modes.py
+
+views: finish
+	$(call staged,views,$(VIEW_TEXT:%=$(VIEWS)/%),$(VIEWS_INPUTS),$(MAKE) --no-print-directory views-run EGR_THREADS=$(VIEWS_THREADS))
+
+views-run:
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)/work
+	$(call VIEW_SCRIPT,layout,layout)
+	$(foreach corner,$(VIEW_CORNERS),cp $(VIEWS)/work/egr.spef $(VIEWS)/egr_$(corner).spef &&) true
+	$(foreach mode,$(VIEW_MODES),EGR_VIEWS_MODE=$(mode) EGR_VIEWS_SDC=$(call VIEW_SDC,$(mode)) $(call VIEW_SCRIPT,arrival_$(mode),arrival) && \
+	  python3 scripts/resolve_sdc.py $(call VIEW_SDC,$(mode)) $(VIEWS)/work/arrival_$(mode).txt $(VIEWS)/egr_$(mode).sdc \
+	    --generator "make views, flow/views_arrival.tcl and scripts/resolve_sdc.py" &&) true
+	python3 scripts/resolve_sdc.py $(call VIEW_SDC,func) $(VIEWS)/work/arrival_func.txt $(VIEWS)/work/egr_func_model.sdc \
+	  --generator "make views, scripts/resolve_sdc.py" --no-driving-cell
+	$(foreach corner,$(VIEW_CORNERS),EGR_VIEWS_CORNER=$(corner) $(call VIEW_SCRIPT,timing_$(corner),timing) &&) true
+	{ echo "# make views, copy of flow/pin_order.tcl"; cat flow/pin_order.tcl; } > $(VIEWS)/egr_pin_order.tcl
+	cp $(B)/6_final.gds $(VIEWS)/egr.gds
+	cp $(B)/6_final.v $(VIEWS)/egr.v
+	{ echo "# make views, SHA-256 of the views that are not kept in the repository"; \
+	  cd $(VIEWS) && sha256sum egr.gds egr.v $(VIEW_CORNERS:%=egr_%.spef); } > $(VIEWS)/checksums.txt
+
+views-copy: views
+	mkdir -p views/$(VIEWS_NAME)
+	cp $(VIEW_TEXT:%=$(VIEWS)/%) views/$(VIEWS_NAME)/
 
 clean:
 	rm -rf $(B)
