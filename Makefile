@@ -9,7 +9,7 @@ SIGNOFF_CONFIG ?= signoff/egr.toml
 RTL_FILES ?= rtl/egr_pkg.sv $(filter-out rtl/egr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SOURCES =
 DFT = build/dft
-OWN_CHECKS = check-floorplan check-scan check-reset check-slvt check-clock
+OWN_CHECKS = check-floorplan check-scan check-reset check-slvt check-clock views-check
 else ifeq ($(REV),pfc)
 B ?= build/egr_pfc
 SIGNOFF_CONFIG ?= signoff/egr_pfc.toml
@@ -20,7 +20,7 @@ DFT = $(B)/dft
 DESIGN = design_pfc.json
 # the outline is the base's, so the pfc cells may fill it up to the specification's 50 %
 FLOORPLAN_ARGS = --utilization-max 50
-OWN_CHECKS = check-floorplan check-scan check-reset check-slvt check-clock revision-match
+OWN_CHECKS = check-floorplan check-scan check-reset check-slvt check-clock revision-match views-check
 else
 $(error REV is base or pfc, not $(REV))
 endif
@@ -165,7 +165,7 @@ model:
 
 # sign-off and the project's own checks, all of them run whatever fails first
 SIGNOFF_ARGS ?=
-signoff: finish
+signoff: finish views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
@@ -175,30 +175,40 @@ signoff: finish
 # views-copy puts the text views beside the others of the revision in views/
 VIEWS = $(B)/views
 VIEWS_NAME = $(notdir $(B))
-VIEW_CORNERS = SS TT FF
 SIGNOFF_OUT = build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
+VIEWS_THREADS ?= $(EGR_THREADS)
+VIEW_CORNERS = SS TT FF
 VIEW_MODES = $(shell python3 scripts/signoff_modes.py $(SIGNOFF_CONFIG))
 VIEW_SDC = $(shell python3 scripts/signoff_modes.py $(SIGNOFF_CONFIG) $(1))
-VIEW_TEXT = egr.lef $(VIEW_CORNERS:%=egr_%.lib) $(VIEW_MODES:%=egr_%.sdc) egr_pin_order.tcl egr_pins.csv checksums.txt
-VIEWS_THREADS ?= $(EGR_THREADS)
+VIEW_TEXT = egr.lef $(VIEW_CORNERS:%=egr_%.lib) $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=egr_$(mode)_%.sdc)) \
+  egr_pin_order.tcl egr_pins.csv checksums.txt
 VIEW_SCRIPT = EGR_VIEWS=$(VIEWS) $(PNR_SCRIPT) -log $(VIEWS)/work/$(1).log flow/views_$(2).tcl > /dev/null
-VIEWS_INPUTS = $(B)/6_final.odb $(B)/6_final.v $(B)/6_final.gds $(FLOW_VIEWS) $(FLOW_SHARED) \
+VIEWS_INPUTS = $(B)/6_final.odb $(B)/6_final.def $(B)/6_final.v $(B)/6_final.gds $(FLOW_VIEWS) $(FLOW_SHARED) \
   $(foreach mode,$(VIEW_MODES),$(call VIEW_SDC,$(mode))) $(SIGNOFF_CONFIG) scripts/resolve_sdc.py scripts/signoff_modes.py
 
 views: finish
 	$(call staged,views,$(VIEW_TEXT:%=$(VIEWS)/%),$(VIEWS_INPUTS),$(MAKE) --no-print-directory views-run EGR_THREADS=$(VIEWS_THREADS))
 
+# The parasitics are extracted in OpenROAD as sign-off extracts them, so the views time as sign-off does; the
+# router's own extraction reads 9 % more capacitance on this layout. Their date line is left empty, so that
+# their checksums follow the layout alone.
 views-run:
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)/work
 	$(call VIEW_SCRIPT,layout,layout)
-	$(foreach corner,$(VIEW_CORNERS),cp $(VIEWS)/work/egr.spef $(VIEWS)/egr_$(corner).spef &&) true
-	$(foreach mode,$(VIEW_MODES),EGR_VIEWS_MODE=$(mode) EGR_VIEWS_SDC=$(call VIEW_SDC,$(mode)) $(call VIEW_SCRIPT,arrival_$(mode),arrival) && \
-	  python3 scripts/resolve_sdc.py $(call VIEW_SDC,$(mode)) $(VIEWS)/work/arrival_$(mode).txt $(VIEWS)/egr_$(mode).sdc \
-	    --generator "make views, flow/views_arrival.tcl and scripts/resolve_sdc.py" &&) true
-	python3 scripts/resolve_sdc.py $(call VIEW_SDC,func) $(VIEWS)/work/arrival_func.txt $(VIEWS)/work/egr_func_model.sdc \
-	  --generator "make views, scripts/resolve_sdc.py" --no-driving-cell
-	$(foreach corner,$(VIEW_CORNERS),EGR_VIEWS_CORNER=$(corner) $(call VIEW_SCRIPT,timing_$(corner),timing) &&) true
+	EGR_BUILD=$(B) EGR_VIEWS=$(VIEWS) openroad -no_init -no_splash -threads $(EGR_THREADS) -exit flow/views_parasitics.tcl \
+	  > $(VIEWS)/work/parasitics.log 2>&1 < /dev/null
+	$(foreach corner,$(VIEW_CORNERS),sed '3s/^\*DATE .*/*DATE ""/' $(VIEWS)/work/egr.spef > $(VIEWS)/egr_$(corner).spef &&) true
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+	  EGR_VIEWS_MODE=$(mode) EGR_VIEWS_CORNER=$(corner) EGR_VIEWS_SDC=$(call VIEW_SDC,$(mode)) \
+	    $(call VIEW_SCRIPT,arrival_$(mode)_$(corner),arrival) && \
+	  python3 scripts/resolve_sdc.py $(call VIEW_SDC,$(mode)) $(VIEWS)/work/arrival_$(mode)_$(corner).txt \
+	    $(VIEWS)/egr_$(mode)_$(corner).sdc --corner $(corner) \
+	    --generator "make views, flow/views_arrival.tcl and scripts/resolve_sdc.py" &&)) true
+	$(foreach corner,$(VIEW_CORNERS),python3 scripts/resolve_sdc.py $(call VIEW_SDC,func) \
+	  $(VIEWS)/work/arrival_func_$(corner).txt $(VIEWS)/work/egr_func_model_$(corner).sdc --corner $(corner) \
+	  --generator "make views, scripts/resolve_sdc.py" --no-driving-cell && \
+	  EGR_VIEWS_CORNER=$(corner) $(call VIEW_SCRIPT,timing_$(corner),timing) &&) true
 	{ echo "# make views, copy of flow/pin_order.tcl"; cat flow/pin_order.tcl; } > $(VIEWS)/egr_pin_order.tcl
 	cp $(B)/6_final.gds $(VIEWS)/egr.gds
 	cp $(B)/6_final.v $(VIEWS)/egr.v
@@ -208,6 +218,33 @@ views-run:
 views-copy: views
 	mkdir -p views/$(VIEWS_NAME)
 	cp $(VIEW_TEXT:%=$(VIEWS)/%) views/$(VIEWS_NAME)/
+
+# the views against the routed layout, the whole netlist and what sign-off read and wrote, all of them run
+# whatever fails first, and each on its bad cases
+VIEWS_JOBS ?= 4
+TECH_LEF = $(ASAP7_LEF)/asap7_tech_1x_201209.lef
+.PHONY: views-check-lef views-check-liberty views-check-netlist views-check-sdc
+views-check: views
+	$(MAKE) --no-print-directory -k views-check-lef views-check-liberty views-check-netlist views-check-sdc
+
+views-check-lef:
+	python3 scripts/check_views_lef.py $(VIEWS)/egr.lef $(B)/6_final.def --tech-lef $(TECH_LEF) --pins $(VIEWS)/egr_pins.csv
+	sh tests/cases/views_lef_bad.sh $(VIEWS)/egr.lef $(B)/6_final.def $(TECH_LEF)
+
+views-check-liberty:
+	python3 scripts/check_views_liberty.py --views $(VIEWS) --netlist $(VIEWS)/egr.v --corners "$(VIEW_CORNERS)" \
+	  --sdc '$(VIEWS)/work/egr_func_model_{corner}.sdc' --jobs $(VIEWS_JOBS)
+	sh tests/cases/views_liberty_bad.sh $(VIEWS)
+
+views-check-netlist:
+	python3 scripts/check_views_netlist.py --views $(VIEWS) --build $(B) --signoff $(SIGNOFF_OUT) --corners "$(VIEW_CORNERS)"
+	sh tests/cases/views_netlist_bad.sh $(VIEWS) $(B) $(SIGNOFF_OUT)
+
+views-check-sdc:
+	python3 scripts/check_views_sdc.py --views $(VIEWS) --netlist $(VIEWS)/egr.v --corners "$(VIEW_CORNERS)" \
+	  --modes "$(foreach mode,$(VIEW_MODES),$(mode)=$(call VIEW_SDC,$(mode)))" \
+	  --signoff $(SIGNOFF_OUT) --layout $(B)/6_final.def --jobs $(VIEWS_JOBS)
+	sh tests/cases/views_sdc_bad.sh $(VIEWS) $(call VIEW_SDC,func) $(SIGNOFF_OUT) $(B)/6_final.def
 
 clean:
 	rm -rf $(B)

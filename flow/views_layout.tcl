@@ -165,18 +165,3 @@ foreach row [lsort -command pin_order $rows] {
 close $channel
 puts "pin table: [llength $rows] signal pins"
 
-# parasitics with the kit's rules and via resistances; the rules hold one RC corner, so one extraction
-# serves every timing corner
-# The RC script gives resistances in the Liberty's unit (kohm), and without a library read first the cuts
-# would get a thousandth of their resistance.
-foreach lib $slow_libs {
-  read_liberty $lib
-}
-source $rc_script
-set cut_ohms [[[ord::get_db_tech] findLayer V1] getResistance]
-if {abs($cut_ohms - 17.2) > 0.01} {
-  error "V1 has $cut_ohms ohm a cut, where the kit gives 17.2"
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $views_dir/work/egr.spef

@@ -5,20 +5,15 @@ set corner $::env(EGR_VIEWS_CORNER)
 set generator "make views, flow/views_timing.tcl"
 
 # this corner alone, because a session with several gives every model the slow clock-to-output
-set corner_libs {}
-foreach flavor {LVT RVT SLVT} {
-  foreach {group issue} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
-    lappend corner_libs {*}[glob $lib_dir/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_${issue}.lib*]
-  }
-}
-foreach lib [concat $corner_libs $macro_libs] {
+source flow/views_corner.tcl
+foreach lib [corner_libs $corner] {
   read_liberty $lib
 }
 read_db $build_dir/6_final.odb
 read_spef $views_dir/egr_$corner.spef
 
 # functional constraints without the inputs' driving cell, which the model would add to every arc
-read_sdc $views_dir/work/egr_func_model.sdc
+read_sdc $views_dir/work/egr_func_model_$corner.sdc
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Write a mode's constraints without the sign-off helper: every port delay becomes a number that counts from
-the clock's edge at the pin, given the registers' mean clock arrival of the finished layout."""
+"""Write a mode's constraints without the sign-off helper, for one corner: every port delay becomes a number that
+counts from the clock's edge at the pin. The helper counts the delays from the clock arrival at the register
+nearest the registers' mean, which the timer takes late for -max and early for -min, so those are added."""
 
 import argparse
 import re
@@ -100,12 +101,16 @@ def resolve(lines, arrivals, driving_cell, note):
             clock = references[name]
             sign = 1 if command == "set_input_delay" else -1
             words = split_words(rest)
+            sides = [word for word in words[:-1] if word in ("-min", "-max")]
+            if len(sides) != 1:
+                fail(f"give -min or -max on each port delay: {line.strip()}")
             for index, word in enumerate(words[:-1]):
                 if word in ("-min", "-max"):
                     budget = evaluate(words[index + 1], variables)
                     if budget is None:
                         fail(f"cannot resolve {words[index + 1]}: {line.strip()}")
-                    words[index + 1] = number(budget + sign * arrivals[clock])
+                    arrival = arrivals[clock]["late" if word == "-max" else "early"]
+                    words[index + 1] = number(budget + sign * arrival)
             line = f"{indent}{command} -clock {clock} {' '.join(words)}"
         out.append(line)
     if in_tree_block:
@@ -116,24 +121,23 @@ def resolve(lines, arrivals, driving_cell, note):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("sdc")
-    parser.add_argument("arrivals", help="lines of a clock and its mean register clock arrival in ps")
+    parser.add_argument("arrivals", help="lines of a clock, its mean register clock arrival, the early and late arrival at the register nearest it (ps), and that register")
     parser.add_argument("output")
     parser.add_argument("--generator", required=True, help="the first line, a comment")
-    parser.add_argument("--corner", default="SS")
+    parser.add_argument("--corner", required=True)
     parser.add_argument("--no-driving-cell", action="store_true")
     args = parser.parse_args()
 
     arrivals = {}
     for line in open(args.arrivals):
         words = line.split()
-        if len(words) >= 2 and not line.startswith("#"):
-            arrivals[words[0]] = float(words[1])
-    note = [
-        f"# port budgets count from the registers' mean clock arrival at the {args.corner} corner of the final layout,",
-        "# " + ", ".join(f"{clock} {time:.3f} ps" for clock, time in arrivals.items())
-        + ", so an input delay is its budget plus that arrival",
-        "# and an output delay its budget less it",
-    ]
+        if len(words) == 5 and not line.startswith("#"):
+            arrivals[words[0]] = {"mean": float(words[1]), "early": float(words[2]), "late": float(words[3]), "pin": words[4]}
+    note = [f"# port budgets count from the clock's arrival at the register nearest the registers' mean clock arrival,"
+            f" at the {args.corner} corner of the final layout"]
+    for clock, arrival in arrivals.items():
+        note.append(f"# {clock}: mean {arrival['mean']:.3f} ps, {arrival['pin']} early {arrival['early']:.3f} ps and late {arrival['late']:.3f} ps")
+    note.append("# an input delay is its budget plus the register's late arrival (-max) or early arrival (-min), an output delay its budget less it")
     lines, references = resolve(open(args.sdc).read().splitlines(), arrivals, not args.no_driving_cell, note)
     if not references:
         fail(f"{args.sdc} counts no port delay from a clock arrival")
