@@ -133,11 +133,12 @@ def main():
         words = line.split()
         if len(words) == 5 and not line.startswith("#"):
             arrivals[words[0]] = {"mean": float(words[1]), "early": float(words[2]), "late": float(words[3]), "pin": words[4]}
-    note = [f"# port budgets count from the clock's arrival at the register nearest the registers' mean clock arrival,"
-            f" at the {args.corner} corner of the final layout"]
+    note = ["# port budgets count from the clock's arrival at the register nearest the registers' mean clock arrival,",
+            f"# at the {args.corner} corner of the final layout"]
     for clock, arrival in arrivals.items():
         note.append(f"# {clock}: mean {arrival['mean']:.3f} ps, {arrival['pin']} early {arrival['early']:.3f} ps and late {arrival['late']:.3f} ps")
-    note.append("# an input delay is its budget plus the register's late arrival (-max) or early arrival (-min), an output delay its budget less it")
+    note.append("# an input delay is its budget plus the register's late arrival (-max) or early arrival (-min),")
+    note.append("# an output delay its budget less it")
     lines, references = resolve(open(args.sdc).read().splitlines(), arrivals, not args.no_driving_cell, note)
     if not references:
         fail(f"{args.sdc} counts no port delay from a clock arrival")
