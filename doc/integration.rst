@@ -245,12 +245,98 @@ least as dense. The outline and pins are identical in the ``base`` and ``pfc`` r
 Views handed over
 =================
 
-Each revision is delivered with:
+Each revision is delivered with the views below, written from its finished layout by ``make views`` into
+``build/egr/views`` (``build/egr_pfc/views`` for ``pfc``). The text views are kept in ``views/egr`` (later
+``views/egr_pfc``), and the first line of each names the make target and script that wrote it. The GDS, the
+netlist and the parasitics are not kept, and their SHA-256 are listed in ``checksums.txt``.
 
-* GDS of the routed block,
-* LEF abstract with pins, obstructions and supply pins,
-* Liberty timing models at the slow, typical and fast corners,
-* the final netlist in Verilog,
-* SPEF parasitics for each corner,
-* SDC constraints for the ``func`` and ``shift`` modes,
-* the pin order file.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``egr.gds``
+     - the merged stream of the routed block, as sign-off judged it
+   * - ``egr.lef``
+     - outline, every signal pin with its routed shape, the supply pins on the M8 and M9 straps, M1 to M7
+       obstructed over the whole outline, and on M8 the pads of the via stacks that lie between the straps
+   * - ``egr_SS.lib``, ``egr_TT.lib``, ``egr_FF.lib``
+     - timing models of the ``func`` mode, each written with its corner alone loaded
+   * - ``egr.v``
+     - final netlist with scan, without taps and fillers
+   * - ``egr_SS.spef``, ``egr_TT.spef``, ``egr_FF.spef``
+     - parasitics of the final layout, extracted as sign-off extracts them
+   * - ``egr_func_SS.sdc`` to ``egr_shift_FF.sdc``
+     - constraints of each mode at each corner, without the sign-off helper
+   * - ``egr_pin_order.tcl``
+     - the pin order that the floorplan reads
+   * - ``egr_pins.csv``
+     - edge, layer and centre of every signal pin
+
+The kit's extraction rules hold one RC corner, so the three SPEF files hold the same extraction under each
+corner's name.
+
+Timing models
+-------------
+
+The setup and hold arcs are tables of the clock's and the data's transition, and the clock-to-output arcs
+tables of the clock's transition and the load. The late clock-to-output delay stands in the plain group and
+the early delay in the group with ``sdf_cond``. The setup and hold arcs hold the constraints' derates (5 %,
+and 10 % at the macros), and the clock-to-output arcs do not, so the top must apply its own cell derates to
+the block. The models were written without driving cells, so a driving cell at the top counts only once.
+
+Constraints
+-----------
+
+Sign-off counts every port budget from the clock arrival at the register nearest the registers' mean clock
+arrival. The timer takes that register's late arrival for setup and its early arrival for hold, and both
+move with the corner:
+
+======  ==========================  ==========================
+Corner  ``clk`` mean, early, late   ``hclk`` mean, early, late
+======  ==========================  ==========================
+SS      255.8, 234.4, 277.3 ps      153.2, 141.1, 165.2 ps
+TT      190.7, 174.9, 206.5 ps      112.3, 103.8, 120.9 ps
+FF      153.9, 141.5, 166.2 ps      89.2, 82.4, 96.0 ps
+======  ==========================  ==========================
+
+One set of numbers therefore holds at one corner only, and each mode has a file for each corner. In each
+file an input delay is its budget plus that register's late arrival (``-max``) or early arrival (``-min``),
+and an output delay its budget less it, so the delays count from the clock's edge at the pin. A comment
+above the port delays gives the arrivals and the register.
+
+Checks of the views
+-------------------
+
+``make views-check`` runs four checks, and each is also run on bad copies of its input, which it must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - View
+     - Held against
+     - Tolerance
+   * - LEF
+     - outline, pin names, directions, layers and rectangles of the routed DEF, every supply shape on M8
+       and M9 within a pin of its net or an obstruction, and the pin table
+     - exact
+   * - Liberty
+     - setup, hold and early and late clock-to-output delay of 23 inputs and 21 outputs of every interface,
+       timed by sta on the whole netlist and SPEF at the same corner
+     - 1 ps optimistic, 15 ps pessimistic
+   * - netlist, GDS, SPEF
+     - the files that sign-off's report lists as read, the netlist that sign-off wrote from the same DEF
+       (statement by statement), and sign-off's parasitics (apart from the date)
+     - exact
+   * - SDC
+     - worst setup and hold slack of sign-off's report at each mode and corner, each interface's worst
+       slack and the mean arrival timed with the sign-off helper
+     - 1 ps, 0.1 ps on the arrival
+
+The Liberty tolerance is wider on the pessimistic side because, for some cells with state-dependent arcs
+in the kit, the timer that writes the models takes a slower arc than sta, by up to 12 ps on the fabric
+inputs. The SDC tolerance covers the choice of the register nearest the mean, which the view's arrival and
+the helper may make differently: registers that close to the mean differ by up to 0.7 ps in their early and
+late arrival.
