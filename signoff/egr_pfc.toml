@@ -44,14 +44,14 @@ reason = "AHB-Lite: only htrans[1] tells a transfer (NONSEQ or SEQ) from IDLE or
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_rst_sync.meta"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "core reset pin, asserted asynchronously, taken by the two-flop reset synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst"]
 to = ["u_ahb.u_core_rst_sync.meta"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "the core's synchronized reset, read by the AHB slave through its own two-flop synchronizer to answer ERROR"
 
 [[crossing]]
