@@ -150,7 +150,7 @@ doc-pictures:
 congestion-picture: groute
 	$(PNR_SCRIPT) flow/groute_guides.tcl > $(B)/logs/groute_guides.log
 	python3 scripts/congestion_map.py $(B)/4_groute.guide $(B)/4_groute.def $(B)/4_groute_congestion.ppm \
-	  --lef $(ASAP7_LEF)/fakeregfile_128x64.lef --lef $(ASAP7_LEF)/fakeram7_256x32.lef --settings flow/settings.tcl
+	  --lef $(ASAP7_LEF)/fakeregfile_128x64.lef --lef $(ASAP7_LEF)/fakeram7_256x32.lef --settings flow/settings.tcl --revision $(REV)
 	convert $(B)/4_groute_congestion.ppm $(B)/4_groute_congestion.png
 
 # the pfc layout against the base's routed layout

@@ -97,7 +97,7 @@ if {$setup < $eco_setup_margin || $hold < $eco_hold_margin || $electrical > 0} {
   }
 
   set_routing_layers -signal $signal_layers -clock $clock_layers
-  foreach {layer adjustment} $layer_adjustments {
+  foreach {layer adjustment} [dict get $layer_adjustments_of [revision]] {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   global_route -start_incremental

@@ -19,7 +19,7 @@ set_dont_use $dont_use
 
 # layers and their capacity
 set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer adjustment} $layer_adjustments {
+foreach {layer adjustment} [dict get $layer_adjustments_of [revision]] {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 file delete $build_dir/4_groute_congestion.rpt $build_dir/4_groute_congestion_repair.rpt \

@@ -729,3 +729,9 @@ proc violation_nets {report} {
   }
   return [dict values $nets]
 }
+
+# revision of the netlist in the database, told by the pause unit's cells
+proc revision {} {
+  global revision_pattern
+  expr {[llength [get_cells -quiet $revision_pattern]] > 0 ? "pfc" : "base"}
+}

@@ -127,11 +127,19 @@ set cut_pitch_m8_m9 0.114
 set scan_flop_map {{DFFHQNx(\d)_ASAP7_75t_(\w+)} {SDFHx\1_ASAP7_75t_\2}}
 set scan_chains 16
 set fabric_chain 15
+# height of the row bands that a chain crosses in turn inside its half strip, eight rows
+set scan_band_height 2.16
 set sync_first_stage_pattern *sync*meta*
 
 # placement and repair
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* SDFL*}
-set place_density 0.62
+# Placement density and the global route's reserve on the lower layers differ by revision, which the flow
+# tells by the pause unit's cells. The pfc netlist fills 51.9% of the core less the macros against 46.2%;
+# placed at the base's 0.62 its scheduler spread into the central channel and 2,850 nets had to cross it on
+# 2,700 tracks. At 0.75 the west packs tighter and the crossing fits, but the base then overflows on M2
+# with its reserve, so each revision keeps its own pair (run record P3).
+set revision_pattern u_pause.*
+set place_density_of {base 0.62 pfc 0.75}
 set route_adjustment 0.25
 set max_wire_length 80
 set setup_margin 20
@@ -158,7 +166,10 @@ set scan_enable_fanout 100
 # global route
 # Only M5 to M7 cross the macros of the middle third, where the bus runs short of horizontal tracks, so the
 # upper layers keep their whole capacity and the lower ones a little room for pin access.
-set layer_adjustments {M2 0.10 M3 0.10 M4 0.05 M5-M7 0}
+set layer_adjustments_of {
+  base {M2 0.10 M3 0.10 M4 0.05 M5-M7 0}
+  pfc {M2 0.05 M3 0.05 M4 0 M5-M7 0}
+}
 set route_setup_margin 10
 
 # detailed route

@@ -74,11 +74,12 @@ def read_guides(path, gcell):
     return demand
 
 
-def read_adjustments(path):
+def read_adjustments(path, revision):
     with open(path) as stream:
-        match = re.search(r"^set layer_adjustments \{([^}]*)\}", stream.read(), re.M)
+        table = re.search(r"^set layer_adjustments_of \{(.*?)^\}", stream.read(), re.M | re.S)
+    match = table and re.search(r"^\s*" + re.escape(revision) + r" \{([^}]*)\}", table.group(1), re.M)
     if not match:
-        sys.exit("congestion_map: no layer_adjustments in " + path)
+        sys.exit("congestion_map: no layer_adjustments_of entry for %s in %s" % (revision, path))
     adjustment = {}
     words = match.group(1).split()
     for layers, share in zip(words[0::2], words[1::2]):
@@ -107,7 +108,8 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("output")
     parser.add_argument("--lef", action="append", default=[], help="macro LEF, for the macros' outlines")
-    parser.add_argument("--settings", required=True, help="the flow's settings, for layer_adjustments")
+    parser.add_argument("--settings", required=True, help="the flow's settings, for layer_adjustments_of")
+    parser.add_argument("--revision", default="base", help="revision whose global-route adjustments apply")
     parser.add_argument("--gcell", type=float, default=0.57, help="gcell edge in um")
     parser.add_argument("--scale", type=int, default=2, help="pixels per gcell")
     args = parser.parse_args()
@@ -116,7 +118,7 @@ def main():
     if die is None or any(layer not in steps for layer in HORIZONTAL + VERTICAL):
         sys.exit("congestion_map: the DEF has no die area or no tracks for M2 to M7")
     gcell = round(args.gcell * units)
-    adjustment = read_adjustments(args.settings)
+    adjustment = read_adjustments(args.settings, args.revision)
     demand = read_guides(args.guides, gcell)
     if not demand:
         sys.exit("congestion_map: no guides on M2 to M7 in " + args.guides)
