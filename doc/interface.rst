@@ -282,8 +282,8 @@ Errors and limits
    * - ``pfc``: lossless copies beyond the queue manager's limits
      - paused copies can hold every context, and intake then holds every class until a pause ends
      - STATUS.OPEN_CONTEXTS, PAUSED_CONTEXTS
-   * - ``pfc``: paused bits of one port's unstarted copies changing in every cycle (pause and resume in
-       alternate cycles)
+   * - ``pfc``: the pause state of one port changing in every cycle (pause and resume in alternate
+       cycles, on any of its lossless classes)
      - every cycle is a refresh cycle for the port, and it starts no copy until the changes stop
      - PAUSE_COUNT, RESUME_COUNT
    * - ``pfc``: CLASS_MAP bit 4i+3 written with 1

@@ -695,8 +695,9 @@ Paused bits
 
 The pair state is a 32-bit register in the pause unit with one bit for each running timer. It goes west
 registered, and a second register at the scheduler covers the distance. Each context's paused bit is
-recomputed in every cycle and registered. It is set when the context is open, its latched class is
-lossless and the pair state bit of its port and latched class is set. A context that opens takes the
+recomputed in every cycle and registered. It is set when the context's latched class is lossless and
+the pair state bit of its port and latched class is set, and every use of it is masked with the open
+bit, so a free context's bit means nothing. A context that opens takes the
 bit from the incoming port and lossless class, so a new copy of a paused pair never starts. Pause,
 refresh, resume and expiry all reach the paused bits by this one path, and the pick loop sees only the
 registered bits.
@@ -706,9 +707,13 @@ Start rule
 
 An unstarted context starts only if its paused bit is clear and no older unstarted context of the same
 port with a clear paused bit waits. A port's head is therefore its oldest unstarted context with a clear
-paused bit, and it is chosen from registered state, as in the trial of run record C1. When the paused
-bit of an unstarted context of port q changes, the next cycle is a refresh cycle for q. The head of q is
-chosen again in it, and q starts no new copy in that cycle. The mask enters the start condition only, so
+paused bit, and it is chosen from registered state, as in the trial of run record C1. When any of the
+four pair state bits of port q changes, the cycle in which the paused bits take the new state is a
+refresh cycle for q. The head of q is chosen again in it, and q starts no new copy in that cycle. The
+scheduler keeps the previous pair state for this, which costs 32 flip-flops where a test of each
+context's paused bit took an exclusive-or for each context and a 48-input OR for each port. A port is
+therefore also refreshed when none of its unstarted contexts was affected, which costs it one cycle
+without a new start for each pause event, resume or expiry on it. The mask enters the start condition only, so
 a started copy always finishes. A paused copy is never its port's candidate, so lockstep never waits for
 it. With nothing paused this is the base order.
 
@@ -766,7 +771,8 @@ the first read after a resume at R+6, and after q = 1, 2 and 3 quanta at C+18, C
 PAUSE_COUNT, RESUME_COUNT and EXPIRE_COUNT count in the register block, from increments that the pause
 unit sends registered. Timers loaded a multiple of 12 cycles apart share their phase and can expire in
 one cycle, so the expiry increment is the number of timers that reach 0 in that cycle. PAUSE_STATUS reads
-the pair state, and PAUSED_CONTEXTS the number of open contexts with their paused bit set.
+the scheduler's copy of the pair state, one cycle behind the pause unit's, so the 32 pair state wires
+cross the die once. PAUSED_CONTEXTS is the number of open contexts with their paused bit set.
 
 A core reset clears the timers, phases, pair state, paused bits, CLASS_MAP and the counters, and pause
 events are ignored while ``crd_*`` is. A fabric reset alone leaves the timers running and the map as it

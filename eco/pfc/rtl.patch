@@ -55,16 +55,17 @@ diff -ruN a/rtl/egr.sv b/rtl/egr.sv
      .ca_copies(ca_copies),
      .ca_rel_valid(ca_rel_valid),
      .ca_rel_handle(ca_rel_handle),
-@@ -194,6 +196,8 @@
+@@ -194,6 +196,9 @@
    logic [7:0] st_free_entries;
    logic [CTX_W:0] st_open_contexts;
    logic [PORTS-1:0][CREDIT_W-1:0] st_credits;
 +  logic [CTX_W-1:0] st_paused_contexts;
 +  logic [PORTS-1:0][LOSSLESS-1:0] pair_paused;
++  logic [PORTS-1:0][LOSSLESS-1:0] pair_status;
  
    egr_sched u_sched (
      .clk(clk),
-@@ -206,9 +210,10 @@
+@@ -206,9 +211,10 @@
      .ca_port(ca_port),
      .ca_handle(ca_handle),
      .ca_ncells(ca_ncells),
@@ -76,17 +77,18 @@ diff -ruN a/rtl/egr.sv b/rtl/egr.sv
      .fr_valid(fr_valid),
      .fr_entry(fr_entry),
      .share_wait(share_wait),
-@@ -226,7 +231,8 @@
+@@ -226,7 +232,9 @@
      .al_copies(al_copies),
      .st_free_entries(st_free_entries),
      .st_open_contexts(st_open_contexts),
 -    .st_credits(st_credits)
 +    .st_credits(st_credits),
-+    .st_paused_contexts(st_paused_contexts)
++    .st_paused_contexts(st_paused_contexts),
++    .st_pair_paused(pair_status)
    );
  
    // reorder store
-@@ -318,9 +324,12 @@
+@@ -318,9 +326,12 @@
      .st_release(st_release)
    );
  
@@ -100,7 +102,7 @@ diff -ruN a/rtl/egr.sv b/rtl/egr.sv
  
    egr_credit u_credit (
      .clk(clk),
-@@ -331,10 +340,31 @@
+@@ -331,10 +342,31 @@
      .crd_code(crd_code),
      .crd_arg(crd_arg),
      .crd_inc(crd_inc),
@@ -132,7 +134,7 @@ diff -ruN a/rtl/egr.sv b/rtl/egr.sv
    // register access, fabric side to core side
    logic ra_req;
    logic ra_write;
-@@ -383,6 +413,7 @@
+@@ -383,6 +415,7 @@
      .gt_rdata(gt_rdata),
      .gt_done(gt_done),
      .share_wait(share_wait),
@@ -140,7 +142,7 @@ diff -ruN a/rtl/egr.sv b/rtl/egr.sv
      .st_clear_done(clear_done),
      .st_dsc_accept(st_dsc_accept),
      .st_dsc_zero(st_dsc_zero),
-@@ -395,7 +426,12 @@
+@@ -395,7 +428,12 @@
      .st_crd_bad(st_crd_bad),
      .st_free_entries(st_free_entries),
      .st_open_contexts(st_open_contexts),
@@ -149,7 +151,7 @@ diff -ruN a/rtl/egr.sv b/rtl/egr.sv
 +    .st_pause(st_pause),
 +    .st_resume(st_resume),
 +    .st_expire(st_expire),
-+    .st_pair_paused(pair_paused),
++    .st_pair_paused(pair_status),
 +    .st_paused_contexts(st_paused_contexts)
    );
  
@@ -586,17 +588,18 @@ diff -ruN a/rtl/egr_sched.sv b/rtl/egr_sched.sv
    input  logic fr_valid,
    input  logic [ENTRY_W-1:0] fr_entry,
    input  logic [7:0] share_wait,
-@@ -44,7 +44,8 @@
+@@ -44,7 +44,9 @@
    // status
    output logic [7:0] st_free_entries,
    output logic [CTX_W:0] st_open_contexts,
 -  output logic [PORTS-1:0][CREDIT_W-1:0] st_credits
 +  output logic [PORTS-1:0][CREDIT_W-1:0] st_credits,
-+  output logic [CTX_W-1:0] st_paused_contexts
++  output logic [CTX_W-1:0] st_paused_contexts,
++  output logic [PORTS-1:0][LOSSLESS-1:0] st_pair_paused
  );
  
    localparam int N = CONTEXTS;
-@@ -62,6 +63,7 @@
+@@ -62,6 +64,7 @@
    logic [N-1:0][HANDLE_W-1:0] handle_of;
    logic [N-1:0][CELL_W-1:0] ncells_of;
    logic [N-1:0][COPIES_W-1:0] copies_of;
@@ -604,7 +607,7 @@ diff -ruN a/rtl/egr_sched.sv b/rtl/egr_sched.sv
    logic [PORTS-1:0][N-1:0] port_column;
  
    // older[c][j]: j was opened before c for the same port
-@@ -93,6 +95,7 @@
+@@ -93,6 +96,7 @@
      logic [HANDLE_W-1:0] handle_r;
      logic [CELL_W-1:0] ncells_r;
      logic [COPIES_W-1:0] copies_r;
@@ -612,7 +615,7 @@ diff -ruN a/rtl/egr_sched.sv b/rtl/egr_sched.sv
  
      egr_clock_gate u_field_gate (
        .clk(clk),
-@@ -106,12 +109,14 @@
+@@ -106,12 +110,14 @@
        handle_r <= ca_handle;
        ncells_r <= ca_ncells;
        copies_r <= ca_copies;
@@ -627,12 +630,15 @@ diff -ruN a/rtl/egr_sched.sv b/rtl/egr_sched.sv
  
      // A row is rewritten when its own context opens, and the bit of any other
      // context is cleared when that one opens, so a reused context never
-@@ -142,6 +147,55 @@
+@@ -142,6 +148,69 @@
      end
    end
  
-+  // pair state, registered again beside the contexts
++  // Pair state, registered again beside the contexts, and its value of the
++  // cycle before. The older copy needs no reset of its own, because it
++  // follows the cleared state in the second cycle of a core reset.
 +  logic [PORTS-1:0][LOSSLESS-1:0] pair_west_q;
++  logic [PORTS-1:0][LOSSLESS-1:0] pair_last_q;
 +
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
@@ -642,33 +648,44 @@ diff -ruN a/rtl/egr_sched.sv b/rtl/egr_sched.sv
 +    end
 +  end
 +
++  always_ff @(posedge clk) begin
++    pair_last_q <= pair_west_q;
++  end
++
++  assign st_pair_paused = pair_west_q;
++
 +  // Paused bit of each context, taken afresh every cycle from the lossless
 +  // class latched at open. An opening context takes it from the incoming
-+  // fields, so a copy of a paused pair never becomes a head.
++  // fields, so a copy of a paused pair never becomes a head. The bit of a
++  // closed context is left as it falls, because every use masks it.
 +  logic [N-1:0] paused_q;
 +  logic [N-1:0] paused_next;
-+  logic [N-1:0][LOSSLESS-1:0] port_pairs;
++  logic [N-1:0][LOSSLESS-1:0] class_paused;
 +  logic paused_new;
++  logic [LOSSLESS-1:0][PORTS-1:0] pair_column;
 +  logic [PORTS-1:0] refresh_next;
 +  logic [PORTS-1:0] refresh_q;
 +
 +  always_comb begin
++    for (int l = 0; l < LOSSLESS; l++) begin
++      for (int q = 0; q < PORTS; q++) begin
++        pair_column[l][q] = pair_west_q[q][l];
++      end
++    end
 +    paused_new = ca_lossless[2] & pair_west_q[ca_port][ca_lossless[1:0]];
 +    for (int c = 0; c < N; c++) begin
-+      port_pairs[c] = '0;
-+      for (int q = 0; q < PORTS; q++) begin
-+        port_pairs[c] = port_pairs[c] | ({LOSSLESS{port_of[c][q]}} & pair_west_q[q]);
++      for (int l = 0; l < LOSSLESS; l++) begin
++        class_paused[c][l] = lossless_of[c] == {1'b1, 2'(l)} && |(port_of[c] & pair_column[l]);
 +      end
-+      paused_next[c] = open_now[c] ? paused_new
-+                                   : open_q[c] & lossless_of[c][2] & port_pairs[c][lossless_of[c][1:0]];
++      paused_next[c] = open_now[c] ? paused_new : |class_paused[c];
 +    end
 +    for (int q = 0; q < PORTS; q++) begin
-+      refresh_next[q] = |(unstarted_q & port_column[q] & (paused_next ^ paused_q));
++      refresh_next[q] = pair_west_q[q] != pair_last_q[q];
 +    end
 +  end
 +
-+  // A port whose unstarted contexts changed their paused bit takes its head
-+  // afresh in the next cycle and starts nothing in it, so the pause never
++  // A port whose pair state changed takes its head afresh from the new paused
++  // bits in the next cycle and starts nothing in it, so the pause never
 +  // reaches the start order inside the pick loop.
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
@@ -683,7 +700,7 @@ diff -ruN a/rtl/egr_sched.sv b/rtl/egr_sched.sv
    // per port state of the started context
    logic [PORTS-1:0] run_q;
    logic [PORTS-1:0][CELL_W-1:0] run_cell_q;
-@@ -164,30 +218,44 @@
+@@ -164,30 +233,44 @@
    logic [CTX_W-1:0] last_pick;
  
    // Candidates. A port offers its started context, else its oldest unstarted
@@ -725,17 +742,17 @@ diff -ruN a/rtl/egr_sched.sv b/rtl/egr_sched.sv
  
    always_comb begin
 +    ready = unstarted_q & ~paused_q;
-+    for (int c = 0; c < N; c++) begin
+     for (int c = 0; c < N; c++) begin
+-      second_head[c] = unstarted_q[c] & ~head_q[c] & ~|(older[c] & unstarted_q & ~head_q);
 +      refresh_of[c] = |(port_of[c] & refresh_q);
 +      head_kept[c] = head_q[c] & ~refresh_of[c];
 +    end
-     for (int c = 0; c < N; c++) begin
--      second_head[c] = unstarted_q[c] & ~head_q[c] & ~|(older[c] & unstarted_q & ~head_q);
++    for (int c = 0; c < N; c++) begin
 +      next_head[c] = ready[c] & ~head_kept[c] & ~|(older[c] & ready & ~head_kept);
        candidate[c] = started_q[c] | (head_q[c] & ~|(port_of[c] & run_q));
        one_cell[c] = ncells_of[c] == CELL_W'(1);
        two_cells[c] = ncells_of[c] == CELL_W'(2);
-@@ -197,15 +265,16 @@
+@@ -197,15 +280,16 @@
        cand_index[q] = run_q[q] ? run_index_q[q] : head_index_q[q];
        cand_upper[q] = cand_index[q] > last_pick;
        has_head[q] = |head_of[q];
@@ -758,7 +775,7 @@ diff -ruN a/rtl/egr_sched.sv b/rtl/egr_sched.sv
        end
      end
    end
-@@ -340,14 +409,14 @@
+@@ -340,14 +424,14 @@
      end
    end
  
@@ -778,7 +795,7 @@ diff -ruN a/rtl/egr_sched.sv b/rtl/egr_sched.sv
  
    always_ff @(posedge clk) begin
      if (rst) begin
-@@ -357,7 +426,9 @@
+@@ -357,7 +441,9 @@
          if (open_now[c]) begin
            head_q[c] <= head_new;
          end else if (|(port_of[c] & leave)) begin
@@ -789,7 +806,7 @@ diff -ruN a/rtl/egr_sched.sv b/rtl/egr_sched.sv
          end
        end
      end
-@@ -383,12 +454,12 @@
+@@ -383,12 +469,12 @@
  
    for (genvar q = 0; q < PORTS; q++) begin : g_index
      always_ff @(posedge clk) begin
@@ -806,7 +823,7 @@ diff -ruN a/rtl/egr_sched.sv b/rtl/egr_sched.sv
        end
        if (leave[q]) begin
          run_index_q[q] <= head_index_q[q];
-@@ -403,7 +474,7 @@
+@@ -403,7 +489,7 @@
        head_candidate_q <= '0;
      end else begin
        run_q <= (run_q & ~taken) | (taken & {PORTS{~pick_last}});
@@ -815,17 +832,19 @@ diff -ruN a/rtl/egr_sched.sv b/rtl/egr_sched.sv
      end
    end
  
-@@ -604,6 +675,24 @@
+@@ -604,6 +690,26 @@
      end
    end
  
 +  // open contexts held by a pause
++  logic [N-1:0] paused_open;
 +  logic [CTX_W-1:0] paused_count;
 +
 +  always_comb begin
++    paused_open = paused_q & open_q;
 +    paused_count = '0;
 +    for (int c = 0; c < N; c++) begin
-+      paused_count = paused_count + CTX_W'(paused_q[c] & open_q[c]);
++      paused_count = paused_count + CTX_W'(paused_open[c]);
 +    end
 +  end
 +
@@ -840,7 +859,7 @@ diff -ruN a/rtl/egr_sched.sv b/rtl/egr_sched.sv
    // invariants, and the pick against the plain rule over contexts
    function automatic logic [N-1:0] set_below(input logic [N-1:0] value);
      logic [N-1:0] spread;
-@@ -623,7 +712,8 @@
+@@ -623,7 +729,8 @@
    always_comb begin
      for (int c = 0; c < N; c++) begin
        eligible[c] = open_q[c] & (started_q[c] ? |(port_of[c] & go_run)
@@ -850,7 +869,7 @@ diff -ruN a/rtl/egr_sched.sv b/rtl/egr_sched.sv
      end
      for (int c = 0; c < N; c++) begin
        after_last[c] = CTX_W'(c) > last_pick;
-@@ -639,6 +729,7 @@
+@@ -639,6 +746,7 @@
    assert property (@(posedge clk) disable iff (rst !== 1'b0) (started_q & ~open_q) == '0);
    assert property (@(posedge clk) disable iff (rst !== 1'b0) unstarted_q == (open_q & ~started_q));
    assert property (@(posedge clk) disable iff (rst !== 1'b0) (armed_q & ~open_q) == '0);
@@ -858,18 +877,26 @@ diff -ruN a/rtl/egr_sched.sv b/rtl/egr_sched.sv
    assert property (@(posedge clk) disable iff (rst !== 1'b0) (pending_q & ~open_q) == '0);
  
    logic [PORTS-1:0][HANDLE_W-1:0] head_handle;
-@@ -663,9 +754,31 @@
+@@ -663,9 +771,46 @@
        !head_candidate_q[q] || (!run_q[q] && has_head[q]));
    end
  
-+  // the paused bits follow the pair state of two cycles before
++  // The paused bits follow the pair state of two cycles before, and a port is
++  // refreshed with them whenever its pair state changed. A changed paused bit
++  // of an unstarted context always comes with a refresh of its port.
 +  logic [PORTS-1:0][LOSSLESS-1:0] pair_was;
 +  logic [PORTS-1:0][LOSSLESS-1:0] pair_seen;
++  logic [PORTS-1:0][LOSSLESS-1:0] pair_seen_before;
 +  logic [N-1:0] paused_view;
++  logic [N-1:0] paused_was;
++  logic [N-1:0] unstarted_was;
 +
 +  always_ff @(posedge clk) begin
 +    pair_was <= pair_paused;
 +    pair_seen <= pair_was;
++    pair_seen_before <= pair_seen;
++    paused_was <= paused_q;
++    unstarted_was <= unstarted_q;
 +  end
 +
 +  always_comb begin
@@ -883,6 +910,13 @@ diff -ruN a/rtl/egr_sched.sv b/rtl/egr_sched.sv
 +  end
 +
 +  assert property (@(posedge clk) disable iff (rst !== 1'b0) (paused_q & open_q) == (paused_view & open_q));
++
++  for (genvar q = 0; q < PORTS; q++) begin : g_check_refresh
++    assert property (@(posedge clk) disable iff (rst !== 1'b0)
++      refresh_q[q] == (pair_seen[q] != pair_seen_before[q]));
++    assert property (@(posedge clk) disable iff (rst !== 1'b0)
++      refresh_q[q] || (unstarted_was & port_column[q] & (paused_was ^ paused_q)) == '0);
++  end
 +
    for (genvar c = 0; c < N; c++) begin : g_check_context
      assert property (@(posedge clk) disable iff (rst !== 1'b0)
