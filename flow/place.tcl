@@ -16,8 +16,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 
 # global placement, first with each unit in its region, then free
-set place_density [dict get $place_density_of [revision]]
-puts "placement density [format %.2f $place_density] for the [revision] revision"
 global_placement -skip_routability -density $place_density
 remove_regions [lmap {name patterns shares} [concat $kept_regions $revision_regions] { set name }]
 global_placement -incremental -timing_driven -routability_driven -density $place_density

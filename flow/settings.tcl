@@ -133,13 +133,10 @@ set sync_first_stage_pattern *sync*meta*
 
 # placement and repair
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* SDFL*}
-# Placement density and the global route's reserve on the lower layers differ by revision, which the flow
-# tells by the pause unit's cells. The pfc netlist fills 51.9% of the core less the macros against 46.2%;
-# placed at the base's 0.62 its scheduler spread into the central channel and 2,850 nets had to cross it on
-# 2,700 tracks. At 0.75 the west packs tighter and the crossing fits, but the base then overflows on M2
-# with its reserve, so each revision keeps its own pair (run record P3).
-set revision_pattern u_pause.*
-set place_density_of {base 0.62 pfc 0.75}
+# The pfc netlist fills 51.9% of the core less the macros against the base's 46.2%. Placed at a density of
+# 0.62 its scheduler spread into the central channel, and 2,850 nets had to cross it on 2,700 tracks. At 0.75
+# the west packs tighter and the crossing fits (run record P3). Both revisions are placed so.
+set place_density 0.75
 set route_adjustment 0.25
 set max_wire_length 80
 set setup_margin 20
@@ -165,9 +162,12 @@ set scan_enable_fanout 100
 
 # global route
 # Only M5 to M7 cross the macros of the middle third, where the bus runs short of horizontal tracks, so the
-# upper layers keep their whole capacity and the lower ones a little room for pin access.
+# upper layers keep their whole capacity. The lower ones keep a reserve for pin access that differs by
+# revision, told by the pause unit's cells: without it the pfc route did not close over the macros (1,589
+# router violations left), while with it the base placement overflowed 17 edges on M2 (run record P3).
+set revision_pattern u_pause.*
 set layer_adjustments_of {
-  base {M2 0.10 M3 0.10 M4 0.05 M5-M7 0}
+  base {M2 0 M3 0 M4 0 M5-M7 0}
   pfc {M2 0.05 M3 0.05 M4 0 M5-M7 0}
 }
 set route_setup_margin 10
