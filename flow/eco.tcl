@@ -90,26 +90,10 @@ set setup [sta::worst_slack -max -scene slow]
 set hold [expr {min([sta::worst_slack -min], $scan_hold)}]
 puts [format "eco: setup %.1f ps at slow, hold %.1f ps at the worse corner, %d slew or capacitance violations" \
   $setup $hold $electrical]
-set route_left [count_violations $build_dir/5_route_drc.rpt]
-puts "eco: $route_left router violations left by the route stage"
-if {$setup < $eco_setup_margin || $hold < $eco_hold_margin || $electrical > 0 || $route_left > 0} {
+if {$setup < $eco_setup_margin || $hold < $eco_hold_margin || $electrical > 0} {
   set masters [dict create]
-  set places [dict create]
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
-    dict set places [$inst getName] [$inst getLocation]
-  }
-
-  # Violations that the route stage could not clear sit where pins and wires crowd. A placement blockage
-  # over each, a little wider, moves the cells there aside, and their nets are routed again below.
-  set room {}
-  set room_nets {}
-  if {$route_left > 0} {
-    set room_nets [violation_nets $build_dir/5_route_drc.rpt]
-    foreach box [violation_boxes $build_dir/5_route_drc.rpt $eco_room_margin] {
-      lappend room [odb::dbBlockage_create $block {*}$box]
-    }
-    puts "eco: [llength $room] blockages over the violations, [llength $room_nets] nets in them"
   }
 
   set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -134,13 +118,13 @@ if {$setup < $eco_setup_margin || $hold < $eco_hold_margin || $electrical > 0 ||
   repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations
   set_case_analysis 0 [get_ports scan_en]
 
-  # cells that kept their master stay where they are, unless a blockage covers them
+  # cells that kept their master stay where they are
   set changed {}
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-      if {[$inst getPlacementStatus] eq "PLACED" && ![under_blockage $inst $room]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
       }
@@ -152,15 +136,6 @@ if {$setup < $eco_setup_margin || $hold < $eco_hold_margin || $electrical > 0 ||
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  foreach blockage $room {
-    odb::dbBlockage_destroy $blockage
-  }
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $places $name] && [dict get $places $name] ne [$inst getLocation] && $inst ni $changed} {
-      lappend changed $inst
-    }
-  }
   puts "eco: [llength $changed] new or resized cells"
 
   set nets [dict create]
@@ -171,9 +146,6 @@ if {$setup < $eco_setup_margin || $hold < $eco_hold_margin || $electrical > 0 ||
         dict set nets [$net getName] $net
       }
     }
-  }
-  foreach net $room_nets {
-    dict set nets [$net getName] $net
   }
   foreach net [dict values $nets] {
     set wire [$net getWire]

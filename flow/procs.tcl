@@ -730,32 +730,6 @@ proc violation_nets {report} {
   return [dict values $nets]
 }
 
-# boxes of a router violation report, each widened by margin um, in database units
-proc violation_boxes {report margin} {
-  set stream [open $report]
-  set text [read $stream]
-  close $stream
-  set boxes {}
-  foreach {line x0 y0 x1 y1} [regexp -all -inline -line \
-      {^\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
-    lappend boxes [list [dbu [expr {$x0 - $margin}]] [dbu [expr {$y0 - $margin}]] \
-      [dbu [expr {$x1 + $margin}]] [dbu [expr {$y1 + $margin}]]]
-  }
-  return $boxes
-}
-
-# whether an instance overlaps any of the blockages
-proc under_blockage {inst blockages} {
-  set box [$inst getBBox]
-  foreach blockage $blockages {
-    set area [$blockage getBBox]
-    if {[$box xMin] < [$area xMax] && [$area xMin] < [$box xMax] && [$box yMin] < [$area yMax] && [$area yMin] < [$box yMax]} {
-      return 1
-    }
-  }
-  return 0
-}
-
 # revision of the netlist in the database, told by the pause unit's cells
 proc revision {} {
   global revision_pattern

@@ -183,8 +183,6 @@ set reroute_rounds 3
 # again
 set eco_setup_margin 5
 set eco_hold_margin 5
-# cells within this of a violation that the route stage left are moved aside (um)
-set eco_room_margin 1.0
 
 # finish
 set filler_cells [concat {*}[lmap flavor {L R SL} { list FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor }]]
