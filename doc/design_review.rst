@@ -229,8 +229,8 @@ Second review of the pfc plan
 =============================
 
 The ``pfc`` plan was reviewed again against the landed base, and the five cases below were reported.
-Each changed the ``pfc`` design as the specification, section The pfc revision, now gives. The revision
-is not built yet, so the last column names the bench case or run that is to cover each finding.
+Each changed the ``pfc`` design as the specification, section The pfc revision, now gives. The last
+column names the bench case or run that covers each finding.
 
 .. list-table::
    :header-rows: 1
@@ -279,15 +279,16 @@ is not built yet, so the last column names the bench case or run that is to cove
      - medium
      - Pause events are decoded and registered at the east edge beside the credit decode, and the
        registered 32-bit pair state goes west.
-     - placed and globally routed ``pfc`` layout with no overflow, and the pick loop's slack at the slow
-       corner; floorplan check of the regions
+     - run record P3: the ``pfc`` layout placed and globally routed with no overflow, +15.6 ps of setup at
+       the slow corner after the global route's repairs; its detailed route is not yet closed
    * - P5
      - The kept credit region at the east edge, about 8.3 x 20.5 um, cannot hold 32 timers of 16 bits,
        about 184 um² of flip-flops.
      - medium
      - The pause unit has a kept region of its own beside the credit region, at least 620 um², derived from
        its contents in the specification, section Pause unit region.
-     - floorplan check of the ``pfc`` regions and their placed utilization
+     - floorplan check of the ``pfc`` placement: all 712 cells of the pause unit inside its region, which
+       they fill to 55.0%
 
 Findings on the landed base
 ===========================
@@ -309,7 +310,8 @@ These two findings came from reading the signed-off base.
      - medium
      - Done. The ``shift`` mode times ``scan_en`` as an input at its 4 ns budget at 100 MHz, and ``func``
        keeps its case analysis. The flow's repairs read the limits with ``scan_en`` free.
-     - sign-off timing and slew of the ``shift`` mode (next sign-off run)
+     - run records F4 and F5: the first run with ``scan_en`` timed found a cross-clock bound that took it
+       in and an 18 ps hold miss, both fixed; slack and electrical checks pass in both modes since
    * - L3
      - At ``CONTEXTS`` = 48 the base has 45,353 ``logic_cells`` against the specification's estimate of
        49,000, and the planned ``pfc`` size rested on the same estimate.
@@ -318,5 +320,5 @@ These two findings came from reading the signed-off base.
        ``pfc`` as the base plus its measured drop. The context count is at the top of its accepted range,
        and the size is neither padded nor the function cut. The ``pfc`` utilization is measured in the
        frozen outline against 50%.
-     - run F2 for the base; run record S2 for the ``pfc`` synthesis; utilization of the placed ``pfc``
-       layout
+     - run F2 for the base; run record S2 for the ``pfc`` synthesis (52,914 logic cells); the placed
+       ``pfc`` utilization is 51.9% against 50%, listed as open
