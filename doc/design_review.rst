@@ -185,7 +185,7 @@ the specification's own rules.
      - The queue manager limits lossless copies in flight whatever is paused: 8 for each port and lossless
        class, ``CONTEXTS`` - 16 in all (integration notes, section Queue manager). The block needs no new
        pin for this. P1 later lowered the first limit to 6.
-     - ``pfc`` test plan in the specification, section The pfc revision (not built yet)
+     - ``pfc`` bench, runs ``limits +pfc=qm_limits`` and ``workload +pfc=one_paused``
    * - R15
      - A read issued before a core reset returns 150 cycles after its request, after intake has reopened
        and the tag has been issued again, so its data is stored as a new packet's cell.
