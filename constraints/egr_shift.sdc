@@ -77,17 +77,15 @@ set_input_delay {*}$fabric -max $fabric_budget $ahb_in
 set_output_delay {*}$fabric -min 0 $ahb_out
 set_output_delay {*}$fabric -max $fabric_budget $ahb_out
 
-# hclk, south: scan chain 15 and the scan enable
+# hclk, south: scan chain 15
 set_input_delay {*}$fabric -min 0 [get_ports {scan_in[15]}]
 set_input_delay {*}$fabric -max $fabric_budget [get_ports {scan_in[15]}]
-set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
-set_input_delay {*}$fabric -max $fabric_budget -add_delay [get_ports scan_en]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[15]}]
 set_output_delay {*}$fabric -max $fabric_budget [get_ports {scan_out[15]}]
-# scan_en reaches registers of both clocks, and each register takes it against its own clock's budget above.
-# Its launch against the other clock is no path, so the crossing bounds below must not apply to it.
-set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
+# scan_en is timed against the core clock's budget above. It also reaches the fabric clock's registers, where
+# the handshake's crossing bound of one core period would leave nothing of its 4 ns budget, so those paths are
+# bounded by one shift period instead: the tester holds scan_en for whole shift cycles of both clocks.
+set_max_delay $hclk_period -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks hclk]
 
 # register access handshake, bounded as in the functional mode
 # fabric to core: ra_write, ra_addr and ra_wdata are held while ra_req crosses two synchronizer flops, so one core period bounds their skew
