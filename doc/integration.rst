@@ -211,8 +211,10 @@ Test
 
 ``scan_en`` is held at 0 in functional mode. In shift mode both clocks run at 10 ns and ``scan_en`` is 1.
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, chains 0 to 14 on ``clk`` and chain 15 on ``hclk``.
-The shift constraints time ``scan_en`` as an input at 4 ns of the 10 ns period on both clocks, as they
-do ``scan_in``, so the test controller may take up to 4 ns after a shift clock edge to drive it.
+The shift constraints time ``scan_en`` as an input at 4 ns of the 10 ns period against ``clk``, as they
+do ``scan_in``, so the test controller may take up to 4 ns after a ``clk`` edge to drive it. Its paths to
+the ``hclk`` registers are bounded by one shift period, so both shift clocks must come from one tester
+clock and ``scan_en`` must change only between shift cycles.
 
 Pins, layers and power
 ======================

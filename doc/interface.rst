@@ -81,7 +81,7 @@ Name                Width  Dir  Clock     Budget   Meaning
 ``hreadyout``       1      out  ``hclk``  1.25 ns  transfer done
 ``hresp``           1      out  ``hclk``  1.25 ns  ERROR response
 ``hrdata``          32     out  ``hclk``  1.25 ns  read data, 0 outside the last cycle of a read
-``scan_en``         1      in   both      4 ns     shift enable, 0 in functional mode
+``scan_en``         1      in   ``clk``   4 ns     shift enable, 0 in functional mode
 ``scan_in[14:0]``   15     in   ``clk``   4 ns     inputs of chains 0 to 14
 ``scan_in[15]``     1      in   ``hclk``  4 ns     input of chain 15
 ``scan_out[14:0]``  15     out  ``clk``   4 ns     outputs of chains 0 to 14

@@ -620,8 +620,10 @@ about 9,500 scan flip-flops a core chain is about 630 long, and a shift at 100 M
 The scan ports are timed at 40% of the 10 ns shift period. ``scan_en`` drives every clock gate's test
 enable and gets its own buffer tree.
 
-The ``shift`` constraints time ``scan_en`` as an input on both clocks at that 4 ns budget, so its tree
-is timed at 100 MHz, and both the scan and the data input of every flip-flop are timed in that mode. The
+The ``shift`` constraints time ``scan_en`` as an input against ``clk`` at that 4 ns budget, so its tree
+is timed at 100 MHz, and both the scan and the data input of every flip-flop are timed in that mode. Its
+paths to the ``hclk`` registers are a crossing, which one shift period bounds, because the crossing
+bound of the register handshake (one core period) would leave nothing of the 4 ns budget. The
 ``func`` constraints hold ``scan_en`` at 0 by case analysis. Holding it in both modes had left the tree
 untimed, and a slew miss on it was first seen at sign-off. The flow's electrical repairs therefore read
 the slew and capacitance limits with ``scan_en`` free, and sign-off checks setup, hold and slew of
