@@ -74,5 +74,33 @@ but overflowed 17 edges on M2 with the ``pfc`` reserve, and 43 at its old densit
 scan order. Both revisions are therefore placed at 0.75, and the reserve on M2 and M3 is chosen by the
 revision, which the flow tells by the pause unit's cells.
 
-The experiments ran at 6 or 7 threads from the commits of this record's day; the figures of the final
-builds come from 8 threads and are in the run table.
+The ``pfc`` build of commit 53fafa9 at 8 threads (reserve 0.05 on M2 and M3) repeated the experiment's
+figures: no overflow, +15.6 ps of setup at SS and +10.1 ps of hold at FF on the global routes after their
+repairs. Its detailed route did not close:
+
+.. code-block:: text
+
+   router call 1: 1673 violations
+   router call 2: 754 violations
+   router call 3: 102 violations
+   router call 4: 24 violations
+   router call 5: 24 violations
+   reroute round 1 of 34 nets: 42 violations
+   reroute round 2 of 61 nets: 37 violations
+   reroute round 3 of 56 nets: 79 violations
+
+The violations sit at x = 86 to 91 um and y = 0.4 to 6.6 um, on the pin edge of slice 5's macro at the
+south edge of the core: M4 spacing at the macro's read-data pins and M6 shorts over the macro, where
+those read data leave for their registers, which placement put 15 to 45 um east of the macro instead of
+in the pair channel. With shorts left, extraction refused the layout, so the eco stage could not run.
+Three further attempts did not close it:
+
+* the pair channels' slice registers kept in their channels through placement: 1,694 edges over, since
+  kept regions are closed to other cells;
+* cells beside the violations spread by padding in the eco stage: no standard cell lies within 1 um of
+  them, only the two macros;
+* no reserve, as for the base, with the RTL pass: no overflow and +3.7 ps at SS on global routes, and the
+  router went from 1,445 violations to 19 over seven calls, at both edges of the pair channel of slices
+  4 and 5, on M6.
+
+The ``pfc`` layout is the open item of this record. The experiments ran at 5 to 7 threads.
