@@ -14,7 +14,7 @@ F3,254bce5,sign-off again,48,45353,36.9,0,9.9,0,0,10101,"F2 build with the corre
 F4,254bce5,sign-off,48,45353,,,,0,0,,"scan_en timed in shift: shift setup -4867 ps (cross-clock bound took scan_en in), shift hold -17.9 ps, reset crossings unlisted in shift; stopped after timing"
 F5,254bce5,sign-off,48,45353,,0,,0,,,"after commit 4faa8ce: slack 36 of 36 and crossings 9 of 9 pass; gate simulation build timed out under load; stopped"
 S2,pfc 5f7a5b4,synthesis,48,52914,,,,,,11446,"first pfc synthesis: +7561 logic cells, +1056 flip-flops, +9.2% area"
-P3-a,pfc 5f7a5b4,global route,48,53004,,,,2302,,,"first pfc placement at density 0.62: scheduler spread into the central channel, 2878 nets over 2701 tracks"
+P3-a,pfc 5f7a5b4,global route,48,52914,,,,2302,,,"first pfc placement at density 0.62: scheduler spread into the central channel, 2878 nets over 2701 tracks"
 P3-b,pfc cb76841,global route,48,53004,15.6,0,10.1,0,,,"density 0.75, reserve 0.05 on M2 and M3, RTL pass; flow timing after the global route repairs"
 P3-c,pfc 53fafa9,detailed route,48,53004,,,,0,24,,"router leaves 24 violations at slice 5 read-data pins (79 after reroute rounds); extraction refused; not closed"
 F6,254bce5 at 53fafa9,sign-off,48,45353,,,,0,0,,"make signoff on the new flow: every check passed up to the timing audit; stopped, no --record"
