@@ -19,3 +19,4 @@ P3-b,pfc cb76841,global route,48,53004,15.6,0,10.1,0,,,"density 0.75, reserve 0.
 P3-c,pfc 53fafa9,detailed route,48,53004,,,,0,24,,"router leaves 24 violations at slice 5 read-data pins (79 after reroute rounds); extraction refused; not closed"
 F6,254bce5 at 53fafa9,sign-off,48,45353,,,,0,0,,"make signoff on the new flow: every check passed up to the timing audit; stopped, no --record"
 F7,254bce5 at 53fafa9,sign-off,48,45353,32.2,0,8.2,0,0,,"--record: passed up to the audit; stopped after the early sign-off failed exceptions and constrained on the shift false paths"
+F8,254bce5 at af429ac,sign-off,48,45353,32.2,0,8.2,0,0,9918,"SIGNOFF PASS egr (28 passed) with scan_en timed in shift, --record; IR 1.26% / 1.32%, 132.5 mW; build of 53fafa9, rebuilt identical at af429ac"
