@@ -248,9 +248,10 @@ Views handed over
 =================
 
 Each revision is delivered with the views below, written from its finished layout by ``make views`` into
-``build/egr/views`` (``build/egr_pfc/views`` for ``pfc``). The text views are kept in ``views/egr`` (later
-``views/egr_pfc``), and the first line of each names the make target and script that wrote it. The GDS, the
-netlist and the parasitics are not kept, and their SHA-256 are listed in ``checksums.txt``.
+``build/egr/views`` (``build/egr_pfc/views`` for ``pfc``). The first line of each text view names the make
+target and script that wrote it, and ``checksums.txt`` lists the SHA-256 of the GDS, the netlist and the
+parasitics. The text views of the released build are to be kept in ``views/egr`` and ``views/egr_pfc``,
+held to the built ones by sign-off; this checkout does not hold them yet.
 
 .. list-table::
    :header-rows: 1
@@ -293,7 +294,7 @@ Constraints
 
 Sign-off counts every port budget from the clock arrival at the register nearest the registers' mean clock
 arrival. The timer takes that register's late arrival for setup and its early arrival for hold, and both
-move with the corner:
+move with the corner. On the base build of commit 0d07534 they were:
 
 ======  ==========================  ==========================
 Corner  ``clk`` mean, early, late   ``hclk`` mean, early, late
