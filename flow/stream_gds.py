@@ -54,6 +54,10 @@ for cell in final.each_cell():
         print(f"stream: {cell.name} is placed nowhere")
         errors += 1
 
-final.write(out)
+# no time stamps, so that a rebuild streams the same bytes
+save = pya.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+final.write(out, save)
 print(f"stream: wrote {out}, {sum(1 for _ in final.each_cell())} cells")
 sys.exit(1 if errors else 0)
