@@ -328,7 +328,7 @@ Checks of the views
    * - Liberty
      - setup, hold and early and late clock-to-output delay of 23 inputs and 21 outputs of every interface,
        timed by sta on the whole netlist and SPEF at the same corner
-     - 1 ps optimistic, 15 ps pessimistic
+     - 1 ps optimistic, 18 ps pessimistic
    * - netlist, GDS, SPEF
      - the files that sign-off's report lists as read, the netlist that sign-off wrote from the same DEF
        (statement by statement), and sign-off's parasitics (apart from the date)
@@ -339,7 +339,8 @@ Checks of the views
      - 1 ps, 0.1 ps on the arrival
 
 The Liberty tolerance is wider on the pessimistic side because, for some cells with state-dependent arcs
-in the kit, the timer that writes the models takes a slower arc than sta, by up to 12 ps on the fabric
-inputs. The SDC tolerance covers the choice of the register nearest the mean, which the view's arrival and
+in the kit, the timer that writes the models takes the default, slowest arc where sta takes the one of
+the state. At SS the OA331x1's arcs from C1 rising differ by up to 17.2 ps, and the hold arc of hresetn,
+which passes one, is 16.6 ps pessimistic in the base's model. The SDC tolerance covers the choice of the register nearest the mean, which the view's arrival and
 the helper may make differently: registers that close to the mean differ by up to 0.7 ps in their early and
 late arrival.

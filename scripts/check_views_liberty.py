@@ -23,10 +23,13 @@ INTERFACES = {
 # Where both take the same arcs they agree to a few tenths of a picosecond, the tables hold 0.01 ps, and a
 # delay at the port's load is read between two points of a table that is linear in the load only piecewise,
 # hence 1 ps on the side where the model is optimistic. For some cells (OA331x1, AO33x2, the scan flop's hold
-# under its scan enable) the kit gives state-dependent arcs, of which the layout tool's timer takes a slower
-# one than sta, by up to 12 ps on the fabric inputs, so the model may be pessimistic by up to 15 ps.
+# under its scan enable) the kit gives state-dependent arcs, of which the layout tool's timer takes the
+# default, slowest one where sta takes the one of the state. At SS the OA331x1's arcs from C1 rising differ
+# by up to 17.2 ps at 40 ps of input slew, which the hresetn paths pass (a 16.6 ps gap on the base's final
+# layout, where 15 ps had been allowed from the 12 ps seen on an earlier one), so the model may be
+# pessimistic by up to 18 ps.
 OPTIMISTIC_PS = 1.0
-PESSIMISTIC_PS = 15.0
+PESSIMISTIC_PS = 18.0
 
 class Unreadable(Exception):
     pass
