@@ -191,7 +191,9 @@ views: finish
 
 # The parasitics are extracted in OpenROAD as sign-off extracts them, so the views time as sign-off does; the
 # router's own extraction reads 9 % more capacitance on this layout. Their date line is left empty, so that
-# their checksums follow the layout alone.
+# their checksums follow the layout alone. The clock arrivals that the port delays count from are timed in
+# OpenROAD too, where sign-off's helper times them: the router's timer put the mean 0.07 ps off at SS, which
+# chose another register and moved every port budget by 1.2 ps.
 views-run:
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)/work
@@ -201,7 +203,8 @@ views-run:
 	$(foreach corner,$(VIEW_CORNERS),sed '3s/^\*DATE .*/*DATE ""/' $(VIEWS)/work/egr.spef > $(VIEWS)/egr_$(corner).spef &&) true
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
 	  EGR_VIEWS_MODE=$(mode) EGR_VIEWS_CORNER=$(corner) EGR_VIEWS_SDC=$(call VIEW_SDC,$(mode)) \
-	    $(call VIEW_SCRIPT,arrival_$(mode)_$(corner),arrival) && \
+	    EGR_BUILD=$(B) EGR_VIEWS=$(VIEWS) EGR_THREADS=$(EGR_THREADS) openroad -no_init -no_splash -threads $(EGR_THREADS) \
+	    -exit flow/views_arrival.tcl > $(VIEWS)/work/arrival_$(mode)_$(corner).log 2>&1 < /dev/null && \
 	  python3 scripts/resolve_sdc.py $(call VIEW_SDC,$(mode)) $(VIEWS)/work/arrival_$(mode)_$(corner).txt \
 	    $(VIEWS)/egr_$(mode)_$(corner).sdc --corner $(corner) \
 	    --generator "make views, flow/views_arrival.tcl and scripts/resolve_sdc.py" &&)) true

@@ -22,7 +22,7 @@ read_sdc $::env(EGR_VIEWS_SDC)
 proc register_arrivals {clock} {
   set found {}
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-    set cell [get_property $pin instance]
+    set cell [get_cells -of_objects $pin]
     if {[get_property $cell ref_name] in $::macro_masters} {
       continue
     }
