@@ -51,15 +51,19 @@ check_placement -verbose
 
 # Detailed routing starts only from a global route without overflow. The incremental route around the
 # repairs can leave a few tracks over, so the whole design is then routed globally once more. The router
-# writes the report only when there is overflow.
+# writes the report only when there is overflow. After the whole route the report can still list a few
+# edges that its last rounds left at or one track over capacity, which the router's final table, after
+# layer assignment, counts as no overflow; that table decides.
 set report $build_dir/4_groute_congestion_repair.rpt
 if {[file exists $report] && [count_violations $report] > 0} {
   set report $build_dir/4_groute_congestion_final.rpt
   file delete $report
-  global_route -congestion_report_file $report -verbose
-}
-if {[file exists $report] && [count_violations $report] > 0} {
-  error "global route overflow on [count_violations $report] gcell edges, see $report"
+  tee -variable routing {global_route -congestion_report_file $report -verbose}
+  set overflow [final_overflow $routing]
+  if {$overflow > 0} {
+    error "global route overflow of $overflow tracks in the final table, see $report"
+  }
+  puts "global route: no overflow in the final table, [count_violations $report] edges listed in $report"
 }
 
 # timing at both corners

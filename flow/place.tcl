@@ -14,6 +14,7 @@ source $rc_script
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
+set place_density [dict get $place_density_of [revision]]
 
 # global placement, first with each unit in its region, then free
 global_placement -skip_routability -density $place_density

@@ -710,6 +710,19 @@ proc count_violations {report} {
   return $count
 }
 
+# total overflow in the global router's final congestion table, from the text that it printed
+proc final_overflow {text} {
+  set start [string last "Final congestion report" $text]
+  if {$start < 0} {
+    error "no final congestion table in the global router's output"
+  }
+  set table [string range $text $start end]
+  if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $table -> overflow]} {
+    error "no final congestion table in the global router's output"
+  }
+  return $overflow
+}
+
 # signal nets named in a router violation report
 proc violation_nets {report} {
   set stream [open $report]

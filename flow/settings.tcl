@@ -133,10 +133,12 @@ set sync_first_stage_pattern *sync*meta*
 
 # placement and repair
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* SDFL*}
-# The pfc netlist fills 51.9% of the core less the macros against the base's 46.2%. Placed at a density of
-# 0.62 its scheduler spread into the central channel, and 2,850 nets had to cross it on 2,700 tracks. At 0.75
-# the west packs tighter and the crossing fits (run record P3). Both revisions are placed so.
-set place_density 0.75
+# Target density of global placement by revision, told as for the global-route reserve below. The pfc
+# netlist fills 51.9% of the core less the macros against the base's 46.2%, and its scheduler spills east of
+# the west third unless packed: at 0.62 its context registers crossed the central channel, at 0.75 its port
+# fields and their compares took the pair channel of slices 4 and 5, where the router left 24 violations on
+# M6 over the two macros, and at 0.85 the scheduler stays west and the route closes (run record P4).
+set place_density_of {base 0.75 pfc 0.85}
 set route_adjustment 0.25
 set max_wire_length 80
 set setup_margin 20

@@ -45,6 +45,18 @@ foreach iterm [$inst getITerms] {
 }
 expect_error loose_supply {check_supplies {VDD VSS}}
 
+# the global router's final table with three tracks over, and output without a final table
+set table "\[INFO GRT-0096\] Final congestion report:
+Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
+M6              507528        238313           46.96%             1 /  0 /  3
+Total          3634217       1245644           34.28%             1 /  0 /  3"
+expect_error global_overflow {
+  if {[final_overflow $table] > 0} {
+    error "[final_overflow $table] tracks over"
+  }
+}
+expect_error no_congestion_table {final_overflow "\[INFO GRT-0018\] Total wirelength: 879846 um"}
+
 if {$failures > 0} {
   error "$failures stage checks passed a bad case"
 }
