@@ -63,7 +63,9 @@ if {[file exists $report] && [count_violations $report] > 0} {
   if {$overflow > 0} {
     error "global route overflow of $overflow tracks in the final table, see $report"
   }
-  puts "global route: no overflow in the final table, [count_violations $report] edges listed in $report"
+  if {[file exists $report]} {
+    puts "global route: no overflow in the final table, [count_violations $report] edges listed in $report"
+  }
 }
 
 # timing at both corners
