@@ -58,7 +58,7 @@ set report $build_dir/4_groute_congestion_repair.rpt
 if {[file exists $report] && [count_violations $report] > 0} {
   set report $build_dir/4_groute_congestion_final.rpt
   file delete $report
-  tee -variable routing {global_route -congestion_report_file $report -verbose}
+  tee -variable routing [list global_route -congestion_report_file $report -verbose]
   set overflow [final_overflow $routing]
   if {$overflow > 0} {
     error "global route overflow of $overflow tracks in the final table, see $report"
