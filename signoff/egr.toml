@@ -70,3 +70,28 @@ scheme = "qualified"
 from = ["u_regs.ra_rdata"]
 to = ["u_ahb.hrdata"]
 reason = "held by the core side while the acknowledge is high; the fabric side loads it only after the synchronized acknowledge"
+
+# hand-off views kept in the repository, held to the ones that make views writes from this layout
+[[rebuilt]]
+committed = "views/egr/egr.lef"
+built = "build/egr/views/egr.lef"
+
+[[rebuilt]]
+committed = "views/egr/egr_*.lib"
+built = "build/egr/views/egr_*.lib"
+
+[[rebuilt]]
+committed = "views/egr/egr_*.sdc"
+built = "build/egr/views/egr_*.sdc"
+
+[[rebuilt]]
+committed = "views/egr/egr_pin_order.tcl"
+built = "build/egr/views/egr_pin_order.tcl"
+
+[[rebuilt]]
+committed = "views/egr/egr_pins.csv"
+built = "build/egr/views/egr_pins.csv"
+
+[[rebuilt]]
+committed = "views/egr/checksums.txt"
+built = "build/egr/views/checksums.txt"

@@ -75,3 +75,28 @@ reason = "held by the core side while the acknowledge is high; the fabric side l
 start = "build/egr/6_final.def"
 keep = ["pins", "pin_order", "outline"]
 reason = "the pfc revision is built in the frozen outline of the base, whose routed layout sets the pins, their order and the outline"
+
+# hand-off views kept in the repository, held to the ones that make views writes from this layout
+[[rebuilt]]
+committed = "views/egr_pfc/egr.lef"
+built = "build/egr_pfc/views/egr.lef"
+
+[[rebuilt]]
+committed = "views/egr_pfc/egr_*.lib"
+built = "build/egr_pfc/views/egr_*.lib"
+
+[[rebuilt]]
+committed = "views/egr_pfc/egr_*.sdc"
+built = "build/egr_pfc/views/egr_*.sdc"
+
+[[rebuilt]]
+committed = "views/egr_pfc/egr_pin_order.tcl"
+built = "build/egr_pfc/views/egr_pin_order.tcl"
+
+[[rebuilt]]
+committed = "views/egr_pfc/egr_pins.csv"
+built = "build/egr_pfc/views/egr_pins.csv"
+
+[[rebuilt]]
+committed = "views/egr_pfc/checksums.txt"
+built = "build/egr_pfc/views/checksums.txt"
