@@ -250,8 +250,11 @@ Views handed over
 Each revision is delivered with the views below, written from its finished layout by ``make views`` into
 ``build/egr/views`` (``build/egr_pfc/views`` for ``pfc``). The first line of each text view names the make
 target and script that wrote it, and ``checksums.txt`` lists the SHA-256 of the GDS, the netlist and the
-parasitics. The text views of the released build are to be kept in ``views/egr`` and ``views/egr_pfc``,
-held to the built ones by sign-off; this checkout does not hold them yet.
+parasitics. The text views are kept in ``views/egr`` and ``views/egr_pfc``, and sign-off's ``rebuilt``
+check holds them to the ones that ``make views`` writes from the layout it judges. The GDS, netlist and
+SPEF are too large to keep: ``make views`` (with ``REV=pfc`` for ``pfc``) writes them, and
+``checksums.txt`` in each folder gives the SHA-256 that the released build must match. The GDS is
+streamed without time stamps, so a rebuild gives the same bytes.
 
 .. list-table::
    :header-rows: 1
@@ -294,15 +297,22 @@ Constraints
 
 Sign-off counts every port budget from the clock arrival at the register nearest the registers' mean clock
 arrival. The timer takes that register's late arrival for setup and its early arrival for hold, and both
-move with the corner. On the base build of commit 0d07534 they were:
+move with the corner and the revision. In the views of ``views/egr`` and ``views/egr_pfc`` they are:
 
-======  ==========================  ==========================
-Corner  ``clk`` mean, early, late   ``hclk`` mean, early, late
-======  ==========================  ==========================
-SS      255.8, 234.4, 277.3 ps      153.2, 141.1, 165.2 ps
-TT      190.7, 174.9, 206.5 ps      112.3, 103.8, 120.9 ps
-FF      153.9, 141.5, 166.2 ps      89.2, 82.4, 96.0 ps
-======  ==========================  ==========================
+=========  ======  ==========================  ==========================
+Revision   Corner  ``clk`` mean, early, late   ``hclk`` mean, early, late
+=========  ======  ==========================  ==========================
+``base``   SS      256.5, 234.3, 278.7 ps      120.6, 111.8, 129.5 ps
+``base``   TT      190.2, 174.1, 206.2 ps      87.6, 81.1, 93.9 ps
+``base``   FF      153.2, 140.7, 165.7 ps      68.8, 63.8, 73.7 ps
+``pfc``    SS      253.9, 231.6, 276.1 ps      136.7, 126.7, 146.7 ps
+``pfc``    TT      188.9, 173.2, 204.6 ps      100.0, 92.4, 107.7 ps
+``pfc``    FF      152.4, 140.3, 164.6 ps      79.2, 73.1, 85.2 ps
+=========  ======  ==========================  ==========================
+
+The arrivals are timed in OpenROAD's timer on the views' parasitics, where sign-off's helper times them;
+the layout tool's timer put the mean 0.07 ps off at SS, which chose another register and moved every
+port budget by 1.2 ps.
 
 One set of numbers therefore holds at one corner only, and each mode has a file for each corner. In each
 file an input delay is its budget plus that register's late arrival (``-max``) or early arrival (``-min``),
@@ -341,6 +351,5 @@ Checks of the views
 The Liberty tolerance is wider on the pessimistic side because, for some cells with state-dependent arcs
 in the kit, the timer that writes the models takes the default, slowest arc where sta takes the one of
 the state. At SS the OA331x1's arcs from C1 rising differ by up to 17.2 ps, and the hold arc of hresetn,
-which passes one, is 16.6 ps pessimistic in the base's model. The SDC tolerance covers the choice of the register nearest the mean, which the view's arrival and
-the helper may make differently: registers that close to the mean differ by up to 0.7 ps in their early and
-late arrival.
+which passes one, is 16.6 ps pessimistic in the base's model. The SDC tolerance covers the rounding of
+the stated numbers; the view's arrival and the helper take the same register.

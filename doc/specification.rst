@@ -615,8 +615,9 @@ There are 16 chains, each from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14
 flip-flops, balanced and stitched by location after the first global placement: each chain takes a
 vertical strip of the die, runs up its west half and down its east half, and crosses each band of eight
 rows in turn, so that its hops stay short. Chain 15 holds the fabric
-clock's flip-flops, so no chain mixes clocks, and no chain ends on a synchronizer's first stage. With
-about 9,500 scan flip-flops a core chain is about 630 long, and a shift at 100 MHz takes about 6.3 us.
+clock's flip-flops, so no chain mixes clocks, and no chain ends on a synchronizer's first stage. The
+base has 13,459 scan flip-flops: its core chains hold 890 or 891 each and chain 15 holds 103, so a shift
+at 100 MHz takes 8.9 us (chains traced by ``make check-scan`` on the placed netlist).
 The scan ports are timed at 40% of the 10 ns shift period. ``scan_en`` drives every clock gate's test
 enable and gets its own buffer tree.
 
