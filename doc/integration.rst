@@ -216,6 +216,59 @@ do ``scan_in``, so the test controller may take up to 4 ns after a ``clk`` edge 
 the ``hclk`` registers are bounded by one shift period, so both shift clocks must come from one tester
 clock and ``scan_en`` must change only between shift cycles.
 
+The chains as traced through the placed netlists by ``make check-scan`` (``SDFHx`` flops have only an
+inverted output, so each chain inverts at every stage):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Scan flip-flops
+     - Chains 0 to 14 (``clk``)
+     - Chain 15 (``hclk``)
+     - Shift at 100 MHz
+   * - ``base``
+     - 13,459
+     - 890 or 891 each
+     - 103
+     - 8.9 us
+   * - ``pfc``
+     - 14,547
+     - 962 or 963 each
+     - 103
+     - 9.6 us
+
+Each core chain takes a vertical strip of the die, runs up its west half and down its east half, and
+crosses each band of eight rows in turn. ``make check-scan`` writes the order of every chain, from
+``scan_in`` to ``scan_out``, to ``build/dft/scan/chains.txt`` (``build/egr_pfc/dft`` for ``pfc``).
+
+Clock tree as built
+===================
+
+The neighbors that share the packet buffer and MAC buses balance their trees to the block's. On the
+final layouts, with sign-off's parasitics, the project's clock check (``make check-clock``) measured
+from the ``clk`` pin to the register clock pins (macros excluded, they are clocked 9 to 36 ps ahead of
+the registers' mean on purpose):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``base`` insertion mean / max, skew
+     - ``pfc`` insertion mean / max, skew
+   * - SS
+     - 257.6 / 282.7 ps, 61.0 ps
+     - 254.8 / 286.6 ps, 64.1 ps
+   * - TT
+     - 190.4 / 209.4 ps, 42.2 ps
+     - 189.2 / 215.2 ps, 48.5 ps
+   * - FF
+     - 153.0 / 170.5 ps, 33.9 ps
+     - 152.3 / 175.8 ps, 40.4 ps
+
+The clock-pin slew at TT is at most 48.7 ps (``base``) and 46.9 ps (``pfc``). The port budgets count
+from the arrival at the register nearest the mean, as the table of the constraints above gives.
+
 Pins, layers and power
 ======================
 
@@ -243,6 +296,25 @@ Signals use M1 to M7 inside the block. The supply pins are the M8 and M9 straps.
 drop of 2% covers the whole path from the chip's bumps to the cells, with the bumps taken as VDD and VSS
 each on a 40 um grid, VSS moved 20 um in x and y from VDD. The chip's bump map over the block must be at
 least as dense. The outline and pins are identical in the ``base`` and ``pfc`` revisions.
+
+On the ``workload`` run at TT, sign-off's power estimate is 132.5 mW for ``base`` (run F8) and 132.7 mW
+for ``pfc`` with one pair paused (run F9), with each 128 x 64 register file taken at 4 mW and the group
+table at 2 mW, since the macros have no power model. The static drop on those figures was 1.26% on VDD
+and 1.32% on VSS in both revisions.
+
+Known limits
+============
+
+* The macros have typical timing views only. Sign-off and the flow derate them by 10% (cell delay late
+  1.10, early 0.90), against 5% on the standard cells; paths through them and the macros' power are
+  estimates.
+* Review finding R13e stays open in the frozen RTL: a sibling copy in its first cycle as a candidate is
+  not waited for, which costs shared reads but neither order nor data (*Conway-EGR specification*,
+  section RTL freeze).
+* The ``pfc`` revision fills 51.9% of the core less the macros, over the 50% that the requirements give
+  after the drop; the outline was frozen with the base.
+* The timing models are up to 18 ps pessimistic on fabric inputs through state-dependent cells at SS
+  (section Checks of the views).
 
 Views handed over
 =================
