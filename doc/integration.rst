@@ -246,9 +246,9 @@ Clock tree as built
 ===================
 
 The neighbors that share the packet buffer and MAC buses balance their trees to the block's. On the
-final layouts, with the finish stage's parasitics, the project's clock check (``make check-clock``) measured
-from the ``clk`` pin to the register clock pins (macros excluded, they are clocked 9 to 36 ps ahead of
-the registers' mean on purpose):
+final layouts, with the finish stage's parasitics, the project's clock check (``make check-clock``)
+measured from the ``clk`` pin to the register clock pins (macros excluded: they are clocked 9 to 36 ps
+ahead of the registers' mean on purpose):
 
 .. list-table::
    :header-rows: 1

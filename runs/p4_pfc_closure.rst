@@ -99,8 +99,10 @@ global route takes the crossing through the middle band instead of over the macr
      - 172 / 176 / 157
 
 This is a measured effect of the density on the global route, not a mechanism shown cell by cell; the
-south row's demand over slice 4 came down to near the base's, and the router closed. The ``pfc`` revision is placed at 0.85 from commit b968dce; the base stays at 0.75, where it
-was signed off. At that commit the flow also reads the global route's overflow from the router's final
+south row's demand over slice 4 came down to near the base's, and the router closed.
+
+The ``pfc`` revision is placed at 0.85 from commit b968dce; the base stays at 0.75, where it was signed
+off. At that commit the flow also reads the global route's overflow from the router's final
 table, which after the whole route had counted none while its report still listed five edges at or one
 track over their capacity; the check fails on a table with tracks over and on output without a table
 (``make check-stages``).
