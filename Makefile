@@ -142,9 +142,9 @@ picture:
 # small copies of the routed layout and the congestion map for the documents, in 64 colours
 doc-pictures:
 	$(MAKE) --no-print-directory picture PICTURE_STAGE=6_final
-	convert $(B)/6_final.png -colors 64 PNG8:doc/images/egr_routed.png
+	convert $(B)/6_final.png -colors 64 PNG8:doc/images/$(notdir $(B))_routed.png
 	$(MAKE) --no-print-directory congestion-picture
-	convert $(B)/4_groute_congestion.png -colors 64 PNG8:doc/images/egr_groute_congestion.png
+	convert $(B)/4_groute_congestion.png -colors 64 PNG8:doc/images/$(notdir $(B))_groute_congestion.png
 
 # congestion map of the global route, drawn from its guides
 congestion-picture: groute
