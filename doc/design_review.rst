@@ -279,8 +279,8 @@ column names the bench case or run that covers each finding.
      - medium
      - Pause events are decoded and registered at the east edge beside the credit decode, and the
        registered 32-bit pair state goes west.
-     - run record P3: the ``pfc`` layout placed and globally routed with no overflow, +15.6 ps of setup at
-       the slow corner after the global route's repairs; its detailed route is not yet closed
+     - run records P3 and P4: the ``pfc`` layout routed and signed off (runs F9 and F11), setup +16.6 ps
+       at the slow corner
    * - P5
      - The kept credit region at the east edge, about 8.3 x 20.5 um, cannot hold 32 timers of 16 bits,
        about 184 um² of flip-flops.

@@ -110,9 +110,11 @@ track over their capacity; the check fails on a table with tracks over and on ou
 Build
 -----
 
-``make REV=pfc finish EGR_THREADS=8`` at commit b968dce with commit f5c0063's fix of the final route's
-report path (its layout does not change). Placement and the clock tree were the same, byte for byte, as
-the trial at 5 threads.
+``make REV=pfc finish EGR_THREADS=8`` at commit d63c801. There the final global route's report went to
+a file named ``$report`` in the project folder, since the command that wrote it was braced; commit
+f5c0063 puts it into the build folder, and the release run (record R1) rebuilt the same layout byte for
+byte.
+Placement and the clock tree were the same, byte for byte, as the trial at 5 threads.
 
 .. list-table::
    :header-rows: 1
@@ -139,8 +141,8 @@ the trial at 5 threads.
 F9: sign-off of this build
 --------------------------
 
-``signoff run signoff/egr_pfc.toml --record`` on this build, from commit f5c0063 (the ``pfc`` bench of
-that commit, before the every-pair timing case of commit 0ecf910):
+``signoff run signoff/egr_pfc.toml --record`` on this build, with the configuration and the ``pfc`` bench
+of commit d63c801 (before the every-pair timing case of commit 0ecf910):
 
 .. code-block:: text
 

@@ -20,5 +20,7 @@ P3-c,pfc 53fafa9,detailed route,48,53004,,,,0,24,,"router leaves 24 violations a
 F6,254bce5 at 53fafa9,sign-off,48,45353,,,,0,0,,"make signoff on the new flow: every check passed up to the timing audit; stopped, no --record"
 F7,254bce5 at 53fafa9,sign-off,48,45353,32.2,0,8.2,0,0,,"--record: passed up to the audit; stopped after the early sign-off failed exceptions and constrained on the shift false paths"
 F8,254bce5 at af429ac,sign-off,48,45353,32.2,0,8.2,0,0,9918,"SIGNOFF PASS egr (28 passed) with scan_en timed in shift, --record; IR 1.26% / 1.32%, 132.5 mW; build of 53fafa9, rebuilt identical at af429ac"
-P4,pfc f5c0063,detailed route,48,53004,9.2,0,2.0,0,0,,"placement density 0.85 for pfc; router 521 then 0 violations; flow timing on extracted wires after the route (SS setup, FF hold)"
-F9,pfc f5c0063,sign-off,48,53004,16.6,0,7.7,0,0,11150,"SIGNOFF PASS egr_pfc (29 passed), --record; IR 1.26% / 1.32%, 132.7 mW; bench before the every-pair timing case"
+P4,pfc d63c801,detailed route,48,53004,9.2,0,2.0,0,0,,"placement density 0.85 for pfc; router 521 then 0 violations; flow timing on extracted wires after the route (SS setup, FF hold)"
+F9,pfc d63c801,sign-off,48,53004,16.6,0,7.7,0,0,11150,"SIGNOFF PASS egr_pfc (29 passed), --record; IR 1.26% / 1.32%, 132.7 mW; bench before the every-pair timing case"
+F10,254bce5 at ac52be9,sign-off,48,45353,32.2,0,8.2,0,0,9918,"release run R1: make signoff SIGNOFF_ARGS=--release in a clean clone built at adbd927; SIGNOFF PASS egr (30 passed, views rebuilt equal, record met); own checks pass"
+F11,pfc ac52be9,sign-off,48,53004,16.6,0,7.7,0,0,11150,"release run R1: make REV=pfc signoff SIGNOFF_ARGS=--release; SIGNOFF PASS egr_pfc (31 passed, frozen, views rebuilt equal, record met); revision match pass; own floorplan check fails on utilization 51.88% (pending)"
