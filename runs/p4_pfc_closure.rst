@@ -38,7 +38,7 @@ the start rule and the paused-bit select behind them, took the pair channel that
 slices' registers, so those registers moved 15 to 45 um east of their pins, and every net between the
 channel and the west crossed slice 4 on M6. The global router met that demand only
 with the closer tracks that it adds on the upper layers as a last resort: without them (``-keep_to_tracks``)
-M6 went 3,577 tracks over. The detailed router could not use the closer tracks over the macros.
+M6 went 3,577 tracks over, and the detailed router left its violations there.
 
 Attempts
 --------
