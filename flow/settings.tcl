@@ -136,8 +136,8 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* SDFL*}
 # Target density of global placement by revision, told as for the global-route reserve below. The pfc
 # netlist fills 51.9% of the core less the macros against the base's 46.2%. At 0.62 its context registers
 # crossed the central channel, and at 0.75 the router left 24 violations on M6 over slices 4 and 5, where
-# the global route took 20% more tracks than the base's over slice 4. At 0.85 that demand falls to near the
-# base's and the route closes (run record P4).
+# the global route took a third more M6 tracks than the base's over slice 4. At 0.85 that demand falls to
+# near the base's and the route closes (run record P4).
 set place_density_of {base 0.75 pfc 0.85}
 set route_adjustment 0.25
 set max_wire_length 80
