@@ -62,7 +62,8 @@ Units
      - Input register and code decode at the east edge. Sends registered per-port increments to the
        scheduler, and in ``pfc`` registered pause events to the pause unit.
    * - pause unit (``egr_pause``, ``pfc`` only)
-     - 32 pause timers with their phase counters and the pair state, beside the credit decode.
+     - A cycle count, a resume time for each of the 32 pairs and the pair state, beside the credit
+       decode.
    * - reference count (``egr_refcount``)
      - Two 128 x 64 1R1W SRAMs with write mask holding 4,096 counts of 4 bits. One-cycle
        read-modify-write with word forwarding, memory clear after reset, four-entry release queue.
@@ -682,18 +683,25 @@ Credit codes 8, 9, 10 and 11 are pause events for lossless class 0, 1, 2 and 3 o
 returns and registers the event (pair and q) beside its input register, so no ``crd_*`` pin reaches
 beyond the east edge.
 
-The pause unit holds a 16-bit timer and a 4-bit phase counter for each pair. A quantum is 512 bit times
-at 50 Gb/s (IEEE Std 802.3, Annex 31D), 10.24 ns, which is taken as 12 core cycles.
+The pause unit holds a 20-bit resume time for each pair and one free-running 20-bit cycle count. A
+quantum is 512 bit times at 50 Gb/s (IEEE Std 802.3, Annex 31D), 10.24 ns, which is taken as 12 core
+cycles.
 
-* An event with q > 0 loads the timer with q and the phase with 0. A running timer is loaded in the same
-  way (a refresh), so a smaller q shortens the pause.
-* An event with q = 0 clears the timer (a resume).
-* While the timer runs, the phase counts 0 to 11, and the timer decrements when the phase wraps. A load
-  wins over an expiry in the same cycle.
+* An event with q > 0 sets the pair's state bit and stores the count plus 12q as its resume time. An
+  event for a paused pair does the same (a refresh), so a smaller q shortens the pause.
+* An event with q = 0 clears the state bit (a resume).
+* A paused pair whose resume time equals the count expires: its state bit clears. A load wins over an
+  expiry in the same cycle.
 
-A pair is paused while its timer is not zero, so a pause lasts exactly 12q cycles from the load: 12 for
-q = 1, 24 for q = 2 and 786,420 for 0xFFFF. Each timer counts its first quantum from its own event. A
-tick shared by all timers would cut a one-quantum pause to anything from 1 to 12 cycles.
+A pause therefore lasts exactly 12q cycles from the load: 12 for q = 1, 24 for q = 2 and 786,420 for
+0xFFFF. The count wraps after 2^20 = 1,048,576 cycles, more than the longest pause, so a paused pair
+meets its resume time once, and exactly then. Each pair counts its first quantum from its own event. A
+tick shared by all pairs would cut a one-quantum pause to anything from 1 to 12 cycles.
+
+The resume times have no reset: each is read only while its pair is paused, and only a load, which
+writes it, pauses a pair. They are loaded through a clock gate of their own for each pair, so they need
+no hold multiplexer, and each pair needs only an equality compare with the count. Run record A1 gives
+the area against the first form of the unit, a 16-bit timer and a 4-bit phase counter for each pair.
 
 Paused bits
 -----------
@@ -759,7 +767,7 @@ the pins in cycle C. A register stage that is clocked at edge n holds its new va
    * - C+1
      - code decoded, event (pair and q) registered
    * - C+2
-     - timer and phase loaded, or timer cleared, and the pair state bit set or cleared with it
+     - resume time loaded, and the pair state bit set or cleared with it
    * - C+3
      - pair state registered again at the scheduler
    * - C+4
@@ -768,19 +776,19 @@ the pins in cycle C. A register stage that is clocked at edge n holds its new va
 A pick in cycle C+3 is the last that can start a copy of the pair, with its read request at the pins in
 C+4, so a pause stops the pair's first reads from C+5, three cycles ahead of the bound. Cycle C+4 is the
 refresh cycle of the port. A resume in cycle R clears the paused bits at edge R+4, the first pick can be
-in R+5 and its read request is at the pins in R+6. A timer loaded at edge C+2 reaches 0 at edge
+in R+5 and its read request is at the pins in R+6. A pair loaded at edge C+2 expires at edge
 C+2+12q, and the first read follows in C+6+12q. Both ends are four cycles ahead of their bounds. These
 cycles were measured on the RTL with a directed simulation: the last first read of a paused pair at C+4,
 the first read after a resume at R+6, and after q = 1, 2 and 3 quanta at C+18, C+30 and C+42.
 
 PAUSE_COUNT, RESUME_COUNT and EXPIRE_COUNT count in the register block, from increments that the pause
-unit sends registered. Timers loaded a multiple of 12 cycles apart share their phase and can expire in
-one cycle, so the expiry increment is the number of timers that reach 0 in that cycle. PAUSE_STATUS reads
+unit sends registered. Pairs whose resume times are equal expire in one cycle, so the expiry increment is the number of pairs
+that expire in that cycle. PAUSE_STATUS reads
 the scheduler's copy of the pair state, one cycle behind the pause unit's, so the 32 pair state wires
 cross the die once. PAUSED_CONTEXTS is the number of open contexts with their paused bit set.
 
-A core reset clears the timers, phases, pair state, paused bits, CLASS_MAP and the counters, and pause
-events are ignored while ``crd_*`` is. A fabric reset alone leaves the timers running and the map as it
+A core reset clears the cycle count, pair state, paused bits, CLASS_MAP and the counters, and pause
+events are ignored while ``crd_*`` is. A fabric reset alone leaves the pauses running and the map as it
 is.
 
 Pause unit region
@@ -835,8 +843,8 @@ review is named by it.
 * R3, one pair paused at 0xFFFF, lossy traffic on the same port and unicast on the others, each port's
   rate checked.
 * Quanta 0, 1, 2 and 0xFFFF. The long pause is held for 20,000 cycles and then resumed, and an RTL
-  assertion checks that a running timer decrements exactly once every 12 cycles and reaches 0 only by
-  counting, resume or reset, so that 0xFFFF lasts 786,420 cycles.
+  assertion checks each pause against a plain count of its cycles since the load: a pair expires
+  exactly when that count reaches 12q, and never later, so that 0xFFFF lasts 786,420 cycles.
 * Each clock domain's reset alone with pauses running, and an access in the first cycle after each.
 * A credit return and a pause event for one port in consecutive cycles in both orders, and a pause event
   in the cycle that uses the port's last credit.

@@ -276,7 +276,7 @@ diff -ruN a/rtl/egr_group_table.sv b/rtl/egr_group_table.sv
 diff -ruN a/rtl/egr_pause.sv b/rtl/egr_pause.sv
 --- a/rtl/egr_pause.sv
 +++ b/rtl/egr_pause.sv
-@@ -0,0 +1,127 @@
+@@ -0,0 +1,126 @@
 +module egr_pause
 +  import egr_pkg::*;
 +(
@@ -298,87 +298,86 @@ diff -ruN a/rtl/egr_pause.sv b/rtl/egr_pause.sv
 +  output logic [PAIR_W:0] st_expire
 +);
 +
-+  localparam logic [3:0] LAST_PHASE = 4'(QUANTUM_CYCLES - 1);
++  // A pause ends on a free-running cycle count. A load stores the count at
++  // which its pair resumes, 12 cycles a quantum after the load, and each pair
++  // compares it with the count. The count wraps after 2^20 cycles, above the
++  // longest pause of 0xFFFF quanta (786,420 cycles), so a paused pair meets its
++  // resume time once, and exactly then.
++  localparam int TIME_W = 20;
++  localparam logic [TIME_W-1:0] LONGEST = TIME_W'(QUANTUM_CYCLES) * TIME_W'({QUANTA_W{1'b1}});
 +
++  logic [TIME_W-1:0] now_q;
++  logic [TIME_W-1:0] due;
 +  logic quanta_zero;
 +  logic [PAIRS-1:0] hit;
 +  logic [PAIRS-1:0] expire;
 +
 +  assign quanta_zero = pause_quanta == '0;
++  assign due = now_q + TIME_W'(pause_quanta) * TIME_W'(QUANTUM_CYCLES);
 +
-+  // A load or resume takes the timer whatever it holds, so a load wins over
-+  // an expiry in the same cycle and the first quantum counts from the load.
++  always_ff @(posedge clk) begin
++    if (rst) begin
++      now_q <= '0;
++    end else begin
++      now_q <= now_q + 1'b1;
++    end
++  end
++
++  // A load takes the pair whatever it holds, so a load wins over an expiry in
++  // the same cycle and the pause counts from the load.
 +  for (genvar k = 0; k < PAIRS; k++) begin : g_timer
 +    logic timer_clk;
-+    logic tick;
-+    logic last_quantum;
-+    logic [QUANTA_W-1:0] quanta_q;
-+    logic [3:0] phase_q;
++    logic [TIME_W-1:0] due_q;
 +
 +    assign hit[k] = pause_event && pause_pair == PAIR_W'(k);
-+    assign tick = pair_paused[k] && phase_q == LAST_PHASE;
-+    assign last_quantum = quanta_q == QUANTA_W'(1);
-+    assign expire[k] = tick & last_quantum & ~hit[k];
++    assign expire[k] = pair_paused[k] & ~hit[k] & (due_q == now_q);
 +
 +    egr_clock_gate u_timer_gate (
 +      .clk(clk),
-+      .en(hit[k] || tick || rst),
++      .en(hit[k]),
 +      .test_en(scan_en),
 +      .gclk(timer_clk)
 +    );
 +
++    // No reset: the resume time is read only while the pair is paused, and
++    // only a load pauses it.
 +    always_ff @(posedge timer_clk) begin
-+      if (rst) begin
-+        quanta_q <= '0;
-+      end else if (hit[k]) begin
-+        quanta_q <= pause_quanta;
-+      end else begin
-+        quanta_q <= quanta_q - 1'b1;
-+      end
++      due_q <= due;
 +    end
 +
 +    always_ff @(posedge clk) begin
 +      if (rst) begin
-+        phase_q <= '0;
 +        pair_paused[k] <= 1'b0;
 +      end else begin
-+        phase_q <= (hit[k] || tick || !pair_paused[k]) ? 4'd0 : phase_q + 1'b1;
-+        pair_paused[k] <= hit[k] ? !quanta_zero : pair_paused[k] & ~(tick & last_quantum);
++        pair_paused[k] <= hit[k] ? !quanta_zero : pair_paused[k] & ~expire[k];
 +      end
 +    end
 +
-+    // The pair state follows the timer. Without an event a timer moves only
-+    // by one, exactly 12 cycles after its last load or decrement.
++    // Checks against a plain count of each pause, in quanta and cycles since
++    // its load, as the specification times it.
 +    logic [QUANTA_W-1:0] quanta_was;
-+    logic [QUANTA_W-1:0] loaded_was;
-+    logic hit_was;
-+    logic counted;
-+    logic [3:0] age;
-+    logic [3:0] age_q;
++    logic [TIME_W-1:0] cycles_q;
 +
 +    always_ff @(posedge clk) begin
 +      if (rst) begin
 +        quanta_was <= '0;
-+        hit_was <= 1'b0;
-+        age_q <= 4'd15;
-+      end else begin
-+        quanta_was <= quanta_q;
-+        hit_was <= hit[k];
-+        age_q <= age == 4'd15 ? age : age + 1'b1;
++        cycles_q <= '0;
++      end else if (hit[k]) begin
++        quanta_was <= pause_quanta;
++        cycles_q <= TIME_W'(1);
++      end else if (pair_paused[k]) begin
++        cycles_q <= cycles_q + 1'b1;
 +      end
-+      loaded_was <= pause_quanta;
 +    end
 +
-+    assign counted = !hit_was && quanta_q != quanta_was;
-+    assign age = (hit_was || counted) ? 4'd0 : age_q;
-+
-+    assert property (@(posedge clk) disable iff (rst !== 1'b0) pair_paused[k] == (quanta_q != '0));
-+    assert property (@(posedge clk) disable iff (rst !== 1'b0) phase_q <= LAST_PHASE);
-+    assert property (@(posedge clk) disable iff (rst !== 1'b0) !hit_was || quanta_q == loaded_was);
-+    assert property (@(posedge clk) disable iff (rst !== 1'b0) !counted || quanta_q == quanta_was - 1'b1);
-+    assert property (@(posedge clk) disable iff (rst !== 1'b0) !counted || age_q == 4'(QUANTUM_CYCLES));
 +    assert property (@(posedge clk) disable iff (rst !== 1'b0)
-+      hit_was || quanta_was == '0 || age_q != 4'(QUANTUM_CYCLES) || counted);
++      !pair_paused[k] || TIME_W'(due_q - now_q) < LONGEST);
++    assert property (@(posedge clk) disable iff (rst !== 1'b0)
++      !pair_paused[k] || quanta_was != '0);
++    assert property (@(posedge clk) disable iff (rst !== 1'b0)
++      !pair_paused[k] || hit[k] || expire[k] == (cycles_q == TIME_W'(quanta_was) * TIME_W'(QUANTUM_CYCLES)));
++    assert property (@(posedge clk) disable iff (rst !== 1'b0)
++      !pair_paused[k] || cycles_q <= TIME_W'(quanta_was) * TIME_W'(QUANTUM_CYCLES));
 +  end
 +
 +  // event counts
