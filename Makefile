@@ -66,7 +66,7 @@ src: | $(B)/logs
 	$(call staged,src,$(SRC)/rtl/egr.sv,$(SOURCE_FILES) $(PATCHES),$(COPY_SOURCES))
 endif
 
-SYNTH_INPUTS = $(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(SYNTH_SETTINGS)
+SYNTH_INPUTS = $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
 synth: $(SOURCES) | $(B)/logs
 	$(call staged,synth,$(B)/synth.v,$(SYNTH_INPUTS),$(call SYNTHESIZE,$(B),$(RTL_FILES)))
 
