@@ -32,13 +32,7 @@ set_clock_latency 0 [all_clocks]
 # the instantiated clock gates stay, also one whose enable turns out constant
 set_dont_touch [get_cells -hierarchical *u_icg]
 
-# A revision may add settings of its own (tools/synth_pfc.tcl); the base has none.
-set synth_options {}
-if {[info exists env(EGR_SYNTH_SETTINGS)] && $env(EGR_SYNTH_SETTINGS) ne ""} {
-  source $env(EGR_SYNTH_SETTINGS)
-}
-
-synthesize {*}$synth_options -stages $build/synth_stages
+synthesize -stages $build/synth_stages
 write_netlist $build/synth.v
 
 # cell counts as sign-off takes them: macros, buffers and ties aside

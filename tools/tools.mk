@@ -22,11 +22,8 @@ SYNTH_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
   $(ASAP7_LEF)/fakeregfile_128x64.lef \
   $(ASAP7_LEF)/fakeram7_256x32.lef
 
-# synthesis: $(1) output folder, $(2) RTL files; a revision's own settings in SYNTH_SETTINGS
-SYNTH_SETTINGS_pfc = tools/synth_pfc.tcl
-SYNTH_SETTINGS = $(SYNTH_SETTINGS_$(REV))
+# synthesis: $(1) output folder, $(2) RTL files
 SYNTHESIZE = EGR_BUILD=$(1) EGR_THREADS=$(EGR_THREADS) EGR_RTL="$(2)" EGR_SDC_FUNC=$(SDC_FUNC) \
-  $(if $(SYNTH_SETTINGS),EGR_SYNTH_SETTINGS=$(SYNTH_SETTINGS)) \
   EGR_SYNTH_LIBS="$(SYNTH_LIBS)" EGR_SYNTH_LEFS="$(SYNTH_LEFS)" \
   gatesyn tools/synth.tcl > $(1)/synth.log 2>&1
 
