@@ -1,13 +1,49 @@
 source flow/settings.tcl
 source flow/procs.tcl
+
+# the slow corner's slew limit of the specification, in ps
+set max_slew_limit 320
 set_thread_count $threads
 
-# Buffers and inverters in the tree behind a port whose output slew passes the limit take the next
-# stronger cell of their kind, until the slew is met or the kind has no stronger cell. Slews come from the
-# timer, so case analysis on the port must be off. Returns the number of cells changed.
+# A buffer or inverter whose output net has a slew over the limit takes the next stronger cell of its kind,
+# until the slew is met or the kind has no stronger cell. Slews come from the timer. Returns 1 if the cell
+# changed.
+proc upsize_driver {inst limit} {
+  set db [ord::get_db]
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return 0
+  }
+  set changed 0
+  while {[tree_net_slew [$output getNet]] > $limit} {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV)x(\d+)(f?)_(ASAP7_75t_\w+)$} $master -> kind size suffix tail]} {
+      break
+    }
+    set stronger ""
+    foreach candidate [$db getLibs] {
+      foreach cell [$candidate getMasters] {
+        if {[regexp "^${kind}x(\\d+)f?_${tail}\$" [$cell getName] -> other] && $other > $size
+            && ($stronger eq "" || $other < $stronger_size)} {
+          set stronger [$cell getName]
+          set stronger_size $other
+        }
+      }
+    }
+    if {$stronger eq ""} {
+      break
+    }
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$stronger] 0]
+    puts "upsized [$inst getName] from $master to $stronger"
+    set changed 1
+  }
+  return $changed
+}
+
+# Buffers and inverters in the tree behind a port, as above; case analysis on the port must be off.
+# Returns the number of cells changed.
 proc upsize_tree_drivers {port limit} {
   set block [ord::get_db_block]
-  set db [ord::get_db]
   set changed 0
   set queue [list [[$block findBTerm $port] getNet]]
   while {[llength $queue] > 0} {
@@ -22,28 +58,19 @@ proc upsize_tree_drivers {port limit} {
         continue
       }
       lappend queue [$output getNet]
-      while {[tree_net_slew [$output getNet]] > $limit} {
-        set master [[$inst getMaster] getName]
-        if {![regexp {^(BUF|INV)x(\d+)(f?)_(ASAP7_75t_\w+)$} $master -> kind size suffix tail]} {
-          break
-        }
-        set stronger ""
-        foreach candidate [$db getLibs] {
-          foreach cell [$candidate getMasters] {
-            if {[regexp "^${kind}x(\\d+)f?_${tail}\$" [$cell getName] -> other] && $other > $size
-                && ($stronger eq "" || $other < $stronger_size)} {
-              set stronger [$cell getName]
-              set stronger_size $other
-            }
-          }
-        }
-        if {$stronger eq ""} {
-          break
-        }
-        replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$stronger] 0]
-        puts "upsized [$inst getName] from $master to $stronger"
-        incr changed
-      }
+      incr changed [upsize_driver $inst $limit]
+    }
+  }
+  return $changed
+}
+
+# Every other buffer or inverter that drives a net with a slew over the limit, as above: long nets to the
+# macros' pins that the route left over the limit. Returns the number of cells changed.
+proc upsize_slow_drivers {limit} {
+  set changed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      incr changed [upsize_driver $inst $limit]
     }
   }
   return $changed
@@ -105,6 +132,7 @@ if {$setup < $eco_setup_margin || $hold < $eco_hold_margin || $electrical > 0} {
     unset_case_analysis [get_ports scan_en]
     # held below the slow corner's 320 ps limit
     upsize_tree_drivers scan_en 280
+    puts "eco: [upsize_slow_drivers $max_slew_limit] drivers of other nets upsized"
     set_case_analysis 0 [get_ports scan_en]
   }
   if {$setup < $eco_setup_margin} {
