@@ -23,30 +23,30 @@ set_load 10 [get_ports *]
 
 # port budgets count from the clock's arrival at the register nearest the registers' mean clock arrival,
 # at the FF corner of the final layout
-# clk: mean 152.437 ps, u_port_out.cout_data[486]$_DFF_P_/CLK early 140.320 ps and late 164.554 ps
-# hclk: mean 79.169 ps, u_ahb.ra_addr[2]$_DFF_P_/CLK early 73.142 ps and late 85.187 ps
+# clk: mean 153.373 ps, u_port_out.cout_data[356]$_DFF_P_/CLK early 141.503 ps and late 165.241 ps
+# hclk: mean 76.433 ps, u_ahb.ra_wdata[6]$_DFF_P_/CLK early 70.414 ps and late 82.435 ps
 # an input delay is its budget plus the register's late arrival (-max) or early arrival (-min),
 # an output delay its budget less it
 
 # clk, west: read request and return
-set_output_delay -clock clk -min -140.32 [get_ports rdreq_*]
-set_output_delay -clock clk -max 175.446 [get_ports rdreq_*]
-set_input_delay -clock clk -min 140.32 [get_ports rdret_*]
-set_input_delay -clock clk -max 589.554 [get_ports rdret_*]
+set_output_delay -clock clk -min -141.503 [get_ports rdreq_*]
+set_output_delay -clock clk -max 174.759 [get_ports rdreq_*]
+set_input_delay -clock clk -min 141.503 [get_ports rdret_*]
+set_input_delay -clock clk -max 590.241 [get_ports rdret_*]
 
 # clk, east: cells out and credit return
-set_output_delay -clock clk -min -140.32 [get_ports cout_*]
-set_output_delay -clock clk -max 175.446 [get_ports cout_*]
-set_input_delay -clock clk -min 140.32 [get_ports crd_*]
-set_input_delay -clock clk -max 504.554 [get_ports crd_*]
+set_output_delay -clock clk -min -141.503 [get_ports cout_*]
+set_output_delay -clock clk -max 174.759 [get_ports cout_*]
+set_input_delay -clock clk -min 141.503 [get_ports crd_*]
+set_input_delay -clock clk -max 505.241 [get_ports crd_*]
 
 # clk, north: descriptors and handle release
-set_input_delay -clock clk -min 140.32 [get_ports {dsc_valid dsc_data*}]
-set_input_delay -clock clk -max 549.554 [get_ports {dsc_valid dsc_data*}]
-set_output_delay -clock clk -min -140.32 [get_ports dsc_ready]
-set_output_delay -clock clk -max 220.446 [get_ports dsc_ready]
-set_output_delay -clock clk -min -140.32 [get_ports rel_*]
-set_output_delay -clock clk -max 220.446 [get_ports rel_*]
+set_input_delay -clock clk -min 141.503 [get_ports {dsc_valid dsc_data*}]
+set_input_delay -clock clk -max 550.241 [get_ports {dsc_valid dsc_data*}]
+set_output_delay -clock clk -min -141.503 [get_ports dsc_ready]
+set_output_delay -clock clk -max 219.759 [get_ports dsc_ready]
+set_output_delay -clock clk -min -141.503 [get_ports rel_*]
+set_output_delay -clock clk -max 219.759 [get_ports rel_*]
 
 # clk, south: scan chains 0 to 14 and the scan enable
 set core_scan_in {}
@@ -55,15 +55,15 @@ for {set chain 0} {$chain < 15} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
-set_input_delay -clock clk -min 140.32 [get_ports [concat scan_en $core_scan_in]]
-set_input_delay -clock clk -max 505.754 [get_ports [concat scan_en $core_scan_in]]
-set_output_delay -clock clk -min -140.32 [get_ports $core_scan_out]
-set_output_delay -clock clk -max 176.646 [get_ports $core_scan_out]
+set_input_delay -clock clk -min 141.503 [get_ports [concat scan_en $core_scan_in]]
+set_input_delay -clock clk -max 506.441 [get_ports [concat scan_en $core_scan_in]]
+set_output_delay -clock clk -min -141.503 [get_ports $core_scan_out]
+set_output_delay -clock clk -max 175.959 [get_ports $core_scan_out]
 
 # clk, south: core reset
 # rst_n joins clk at the synchronizer's first stage, so that stage is a clocked endpoint; the bound below times it
-set_input_delay -clock clk -min 140.32 [get_ports rst_n]
-set_input_delay -clock clk -max 164.554 [get_ports rst_n]
+set_input_delay -clock clk -min 141.503 [get_ports rst_n]
+set_input_delay -clock clk -max 165.241 [get_ports rst_n]
 # rst_n is asserted asynchronously at the pin and reaches only the reset synchronizer, so it gets a bound instead of a budget
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 # no hold check on rst_n, because the synchronizer takes it at any time
@@ -72,18 +72,18 @@ set_false_path -hold -from [get_ports rst_n]
 # hclk, south: AHB-Lite slave, hresetn included
 set ahb_in [get_ports {hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready}]
 set ahb_out [get_ports {hreadyout hresp hrdata*}]
-set_input_delay -clock hclk -min 73.142 $ahb_in
-set_input_delay -clock hclk -max 1335.187 $ahb_in
-set_output_delay -clock hclk -min -73.142 $ahb_out
-set_output_delay -clock hclk -max 1164.813 $ahb_out
+set_input_delay -clock hclk -min 70.414 $ahb_in
+set_input_delay -clock hclk -max 1332.435 $ahb_in
+set_output_delay -clock hclk -min -70.414 $ahb_out
+set_output_delay -clock hclk -max 1167.565 $ahb_out
 
 # hclk, south: scan chain 15 and the scan enable
-set_input_delay -clock hclk -min 73.142 [get_ports {scan_in[15]}]
-set_input_delay -clock hclk -max 1085.187 [get_ports {scan_in[15]}]
-set_input_delay -clock hclk -min 73.142 -add_delay [get_ports scan_en]
-set_input_delay -clock hclk -max 1085.187 -add_delay [get_ports scan_en]
-set_output_delay -clock hclk -min -73.142 [get_ports {scan_out[15]}]
-set_output_delay -clock hclk -max 914.813 [get_ports {scan_out[15]}]
+set_input_delay -clock hclk -min 70.414 [get_ports {scan_in[15]}]
+set_input_delay -clock hclk -max 1082.435 [get_ports {scan_in[15]}]
+set_input_delay -clock hclk -min 70.414 -add_delay [get_ports scan_en]
+set_input_delay -clock hclk -max 1082.435 -add_delay [get_ports scan_en]
+set_output_delay -clock hclk -min -70.414 [get_ports {scan_out[15]}]
+set_output_delay -clock hclk -max 917.565 [get_ports {scan_out[15]}]
 
 # register access handshake
 # fabric to core: ra_write, ra_addr and ra_wdata are held while ra_req crosses two synchronizer flops, so one core period bounds their skew

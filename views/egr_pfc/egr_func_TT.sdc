@@ -23,30 +23,30 @@ set_load 10 [get_ports *]
 
 # port budgets count from the clock's arrival at the register nearest the registers' mean clock arrival,
 # at the TT corner of the final layout
-# clk: mean 188.918 ps, u_reorder.g_entry[11].state[17]$_DFF_P_/CLK early 173.206 ps and late 204.629 ps
-# hclk: mean 100.031 ps, u_ahb.ra_wdata[29]$_DFF_P_/CLK early 92.350 ps and late 107.710 ps
+# clk: mean 189.983 ps, u_sched.g_context[45].g_older[6].g_other.older_r$_DFFE_PP_/CLK early 175.150 ps and late 204.816 ps
+# hclk: mean 96.639 ps, u_ahb.ra_wdata[6]$_DFF_P_/CLK early 88.874 ps and late 104.384 ps
 # an input delay is its budget plus the register's late arrival (-max) or early arrival (-min),
 # an output delay its budget less it
 
 # clk, west: read request and return
-set_output_delay -clock clk -min -173.206 [get_ports rdreq_*]
-set_output_delay -clock clk -max 135.371 [get_ports rdreq_*]
-set_input_delay -clock clk -min 173.206 [get_ports rdret_*]
-set_input_delay -clock clk -max 629.629 [get_ports rdret_*]
+set_output_delay -clock clk -min -175.15 [get_ports rdreq_*]
+set_output_delay -clock clk -max 135.184 [get_ports rdreq_*]
+set_input_delay -clock clk -min 175.15 [get_ports rdret_*]
+set_input_delay -clock clk -max 629.816 [get_ports rdret_*]
 
 # clk, east: cells out and credit return
-set_output_delay -clock clk -min -173.206 [get_ports cout_*]
-set_output_delay -clock clk -max 135.371 [get_ports cout_*]
-set_input_delay -clock clk -min 173.206 [get_ports crd_*]
-set_input_delay -clock clk -max 544.629 [get_ports crd_*]
+set_output_delay -clock clk -min -175.15 [get_ports cout_*]
+set_output_delay -clock clk -max 135.184 [get_ports cout_*]
+set_input_delay -clock clk -min 175.15 [get_ports crd_*]
+set_input_delay -clock clk -max 544.816 [get_ports crd_*]
 
 # clk, north: descriptors and handle release
-set_input_delay -clock clk -min 173.206 [get_ports {dsc_valid dsc_data*}]
-set_input_delay -clock clk -max 589.629 [get_ports {dsc_valid dsc_data*}]
-set_output_delay -clock clk -min -173.206 [get_ports dsc_ready]
-set_output_delay -clock clk -max 180.371 [get_ports dsc_ready]
-set_output_delay -clock clk -min -173.206 [get_ports rel_*]
-set_output_delay -clock clk -max 180.371 [get_ports rel_*]
+set_input_delay -clock clk -min 175.15 [get_ports {dsc_valid dsc_data*}]
+set_input_delay -clock clk -max 589.816 [get_ports {dsc_valid dsc_data*}]
+set_output_delay -clock clk -min -175.15 [get_ports dsc_ready]
+set_output_delay -clock clk -max 180.184 [get_ports dsc_ready]
+set_output_delay -clock clk -min -175.15 [get_ports rel_*]
+set_output_delay -clock clk -max 180.184 [get_ports rel_*]
 
 # clk, south: scan chains 0 to 14 and the scan enable
 set core_scan_in {}
@@ -55,15 +55,15 @@ for {set chain 0} {$chain < 15} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
-set_input_delay -clock clk -min 173.206 [get_ports [concat scan_en $core_scan_in]]
-set_input_delay -clock clk -max 545.829 [get_ports [concat scan_en $core_scan_in]]
-set_output_delay -clock clk -min -173.206 [get_ports $core_scan_out]
-set_output_delay -clock clk -max 136.571 [get_ports $core_scan_out]
+set_input_delay -clock clk -min 175.15 [get_ports [concat scan_en $core_scan_in]]
+set_input_delay -clock clk -max 546.016 [get_ports [concat scan_en $core_scan_in]]
+set_output_delay -clock clk -min -175.15 [get_ports $core_scan_out]
+set_output_delay -clock clk -max 136.384 [get_ports $core_scan_out]
 
 # clk, south: core reset
 # rst_n joins clk at the synchronizer's first stage, so that stage is a clocked endpoint; the bound below times it
-set_input_delay -clock clk -min 173.206 [get_ports rst_n]
-set_input_delay -clock clk -max 204.629 [get_ports rst_n]
+set_input_delay -clock clk -min 175.15 [get_ports rst_n]
+set_input_delay -clock clk -max 204.816 [get_ports rst_n]
 # rst_n is asserted asynchronously at the pin and reaches only the reset synchronizer, so it gets a bound instead of a budget
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 # no hold check on rst_n, because the synchronizer takes it at any time
@@ -72,18 +72,18 @@ set_false_path -hold -from [get_ports rst_n]
 # hclk, south: AHB-Lite slave, hresetn included
 set ahb_in [get_ports {hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready}]
 set ahb_out [get_ports {hreadyout hresp hrdata*}]
-set_input_delay -clock hclk -min 92.35 $ahb_in
-set_input_delay -clock hclk -max 1357.71 $ahb_in
-set_output_delay -clock hclk -min -92.35 $ahb_out
-set_output_delay -clock hclk -max 1142.29 $ahb_out
+set_input_delay -clock hclk -min 88.874 $ahb_in
+set_input_delay -clock hclk -max 1354.384 $ahb_in
+set_output_delay -clock hclk -min -88.874 $ahb_out
+set_output_delay -clock hclk -max 1145.616 $ahb_out
 
 # hclk, south: scan chain 15 and the scan enable
-set_input_delay -clock hclk -min 92.35 [get_ports {scan_in[15]}]
-set_input_delay -clock hclk -max 1107.71 [get_ports {scan_in[15]}]
-set_input_delay -clock hclk -min 92.35 -add_delay [get_ports scan_en]
-set_input_delay -clock hclk -max 1107.71 -add_delay [get_ports scan_en]
-set_output_delay -clock hclk -min -92.35 [get_ports {scan_out[15]}]
-set_output_delay -clock hclk -max 892.289 [get_ports {scan_out[15]}]
+set_input_delay -clock hclk -min 88.874 [get_ports {scan_in[15]}]
+set_input_delay -clock hclk -max 1104.384 [get_ports {scan_in[15]}]
+set_input_delay -clock hclk -min 88.874 -add_delay [get_ports scan_en]
+set_input_delay -clock hclk -max 1104.384 -add_delay [get_ports scan_en]
+set_output_delay -clock hclk -min -88.874 [get_ports {scan_out[15]}]
+set_output_delay -clock hclk -max 895.616 [get_ports {scan_out[15]}]
 
 # register access handshake
 # fabric to core: ra_write, ra_addr and ra_wdata are held while ra_req crosses two synchronizer flops, so one core period bounds their skew

@@ -21,32 +21,32 @@ set_load 10 [get_ports *]
 
 # port budgets count from the clock's arrival at the register nearest the registers' mean clock arrival,
 # at the SS corner of the final layout
-# clk: mean 253.862 ps, u_pause.g_timer[31].phase_q[0]$_SDFF_PP0_/CLK early 231.628 ps and late 276.096 ps
-# hclk: mean 136.714 ps, u_ahb.ra_wdata[2]$_DFF_P_/CLK early 126.718 ps and late 146.721 ps
+# clk: mean 254.867 ps, u_reorder.g_entry[90].count[1]$_DFF_P_/CLK early 232.496 ps and late 277.239 ps
+# hclk: mean 132.376 ps, u_ahb.ra_wdata[27]$_DFF_P_/CLK early 121.646 ps and late 143.099 ps
 # an input delay is its budget plus the register's late arrival (-max) or early arrival (-min),
 # an output delay its budget less it
 set core_budget [expr {0.4 * $clk_period}]
 set fabric_budget [expr {0.4 * $hclk_period}]
 
 # clk, west: read request and return
-set_output_delay -clock clk -min -231.628 [get_ports rdreq_*]
-set_output_delay -clock clk -max 3723.904 [get_ports rdreq_*]
-set_input_delay -clock clk -min 231.628 [get_ports rdret_*]
-set_input_delay -clock clk -max 4276.096 [get_ports rdret_*]
+set_output_delay -clock clk -min -232.496 [get_ports rdreq_*]
+set_output_delay -clock clk -max 3722.761 [get_ports rdreq_*]
+set_input_delay -clock clk -min 232.496 [get_ports rdret_*]
+set_input_delay -clock clk -max 4277.239 [get_ports rdret_*]
 
 # clk, east: cells out and credit return
-set_output_delay -clock clk -min -231.628 [get_ports cout_*]
-set_output_delay -clock clk -max 3723.904 [get_ports cout_*]
-set_input_delay -clock clk -min 231.628 [get_ports crd_*]
-set_input_delay -clock clk -max 4276.096 [get_ports crd_*]
+set_output_delay -clock clk -min -232.496 [get_ports cout_*]
+set_output_delay -clock clk -max 3722.761 [get_ports cout_*]
+set_input_delay -clock clk -min 232.496 [get_ports crd_*]
+set_input_delay -clock clk -max 4277.239 [get_ports crd_*]
 
 # clk, north: descriptors and handle release
-set_input_delay -clock clk -min 231.628 [get_ports {dsc_valid dsc_data*}]
-set_input_delay -clock clk -max 4276.096 [get_ports {dsc_valid dsc_data*}]
-set_output_delay -clock clk -min -231.628 [get_ports dsc_ready]
-set_output_delay -clock clk -max 3723.904 [get_ports dsc_ready]
-set_output_delay -clock clk -min -231.628 [get_ports rel_*]
-set_output_delay -clock clk -max 3723.904 [get_ports rel_*]
+set_input_delay -clock clk -min 232.496 [get_ports {dsc_valid dsc_data*}]
+set_input_delay -clock clk -max 4277.239 [get_ports {dsc_valid dsc_data*}]
+set_output_delay -clock clk -min -232.496 [get_ports dsc_ready]
+set_output_delay -clock clk -max 3722.761 [get_ports dsc_ready]
+set_output_delay -clock clk -min -232.496 [get_ports rel_*]
+set_output_delay -clock clk -max 3722.761 [get_ports rel_*]
 
 # clk, south: scan chains 0 to 14 and the scan enable
 set core_scan_in {}
@@ -55,16 +55,16 @@ for {set chain 0} {$chain < 15} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
-set_input_delay -clock clk -min 231.628 [get_ports [concat scan_en $core_scan_in]]
-set_input_delay -clock clk -max 4276.096 [get_ports [concat scan_en $core_scan_in]]
-set_output_delay -clock clk -min -231.628 [get_ports $core_scan_out]
-set_output_delay -clock clk -max 3723.904 [get_ports $core_scan_out]
+set_input_delay -clock clk -min 232.496 [get_ports [concat scan_en $core_scan_in]]
+set_input_delay -clock clk -max 4277.239 [get_ports [concat scan_en $core_scan_in]]
+set_output_delay -clock clk -min -232.496 [get_ports $core_scan_out]
+set_output_delay -clock clk -max 3722.761 [get_ports $core_scan_out]
 
 # clk, south: core reset, bounded as in the functional mode
 set async_bound 853
 # rst_n joins clk at the synchronizer's first stage, so that stage is a clocked endpoint; the bound below times it
-set_input_delay -clock clk -min 231.628 [get_ports rst_n]
-set_input_delay -clock clk -max 4276.096 [get_ports rst_n]
+set_input_delay -clock clk -min 232.496 [get_ports rst_n]
+set_input_delay -clock clk -max 4277.239 [get_ports rst_n]
 # rst_n is asserted asynchronously at the pin and reaches only the reset synchronizer; its bound counts from the end of the shift budget above
 set_max_delay [expr {$core_budget + $async_bound}] -ignore_clock_latency -from [get_ports rst_n]
 # no hold check on rst_n, because the synchronizer takes it at any time
@@ -73,16 +73,16 @@ set_false_path -hold -from [get_ports rst_n]
 # hclk, south: AHB-Lite slave, hresetn included
 set ahb_in [get_ports {hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready}]
 set ahb_out [get_ports {hreadyout hresp hrdata*}]
-set_input_delay -clock hclk -min 126.718 $ahb_in
-set_input_delay -clock hclk -max 4146.721 $ahb_in
-set_output_delay -clock hclk -min -126.718 $ahb_out
-set_output_delay -clock hclk -max 3853.279 $ahb_out
+set_input_delay -clock hclk -min 121.646 $ahb_in
+set_input_delay -clock hclk -max 4143.099 $ahb_in
+set_output_delay -clock hclk -min -121.646 $ahb_out
+set_output_delay -clock hclk -max 3856.901 $ahb_out
 
 # hclk, south: scan chain 15
-set_input_delay -clock hclk -min 126.718 [get_ports {scan_in[15]}]
-set_input_delay -clock hclk -max 4146.721 [get_ports {scan_in[15]}]
-set_output_delay -clock hclk -min -126.718 [get_ports {scan_out[15]}]
-set_output_delay -clock hclk -max 3853.279 [get_ports {scan_out[15]}]
+set_input_delay -clock hclk -min 121.646 [get_ports {scan_in[15]}]
+set_input_delay -clock hclk -max 4143.099 [get_ports {scan_in[15]}]
+set_output_delay -clock hclk -min -121.646 [get_ports {scan_out[15]}]
+set_output_delay -clock hclk -max 3856.901 [get_ports {scan_out[15]}]
 # scan_en is timed against the core clock's budget above. It also reaches the fabric clock's registers, where
 # the handshake's crossing bound of one core period would leave nothing of its 4 ns budget, so those paths are
 # bounded by one shift period instead: the tester holds scan_en for whole shift cycles of both clocks.
