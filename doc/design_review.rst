@@ -293,7 +293,7 @@ column names the bench case or run that covers each finding.
 Findings on the landed base
 ===========================
 
-These two findings came from reading the signed-off base.
+These findings came from reading the signed-off base and the signed-off ``pfc`` revision.
 
 .. list-table::
    :header-rows: 1
@@ -322,3 +322,15 @@ These two findings came from reading the signed-off base.
        frozen outline against 50%.
      - run F2 for the base; run record S2 for the ``pfc`` synthesis (52,914 logic cells); the placed
        ``pfc`` utilization is 51.9% against 50%, listed as open
+   * - L4
+     - The signed-off ``pfc`` revision (run F9) filled 51.88% of the core less the macros in the frozen
+       outline, against the 50% that the requirements give after the drop: its drop added 1,031 um² (12.3%)
+       to the base's cells with scan twins, where 50% allows 691 um² (8.3%).
+     - medium
+     - Three attempts to recover area without cutting a function or touching the base. The pause unit
+       stores a resume time for each pair and compares it with one cycle count (taken). A longer
+       synthesis search and inferred clock gates recovered more at synthesis but left global-route
+       overflow (not taken); the kit's smallest cell sizes cost the pick loop 27 ps (not taken). The
+       revision now fills 50.70%: still over 50%, listed as open.
+     - run records A1, A2 and A3 (synthesis, placement and global route of each attempt), P5 (the
+       build) and F12 (its sign-off)

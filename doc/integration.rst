@@ -233,10 +233,10 @@ inverted output, so each chain inverts at every stage):
      - 103
      - 8.9 us
    * - ``pfc``
-     - 14,547
-     - 962 or 963 each
+     - 14,567
+     - 964 or 965 each
      - 103
-     - 9.6 us
+     - 9.7 us
 
 Each core chain takes a vertical strip of the die, runs up its west half and down its east half, and
 crosses each band of eight rows in turn. ``make check-scan`` writes the order of every chain, from
@@ -311,8 +311,8 @@ Known limits
 * Review finding R13e stays open in the frozen RTL: a sibling copy in its first cycle as a candidate is
   not waited for, which costs shared reads but neither order nor data (*Conway-EGR specification*,
   section RTL freeze).
-* The ``pfc`` revision fills 51.9% of the core less the macros, over the 50% that the requirements give
-  after the drop; the outline was frozen with the base.
+* The ``pfc`` revision fills 50.7% of the core less the macros, over the 50% that the requirements give
+  after the drop; the outline was frozen with the base (run records A1 to A3 and P5).
 * The timing models are up to 18 ps pessimistic on fabric inputs through state-dependent cells at SS
   (section Checks of the views).
 
@@ -377,9 +377,9 @@ Revision   Corner  ``clk`` mean, early, late   ``hclk`` mean, early, late
 ``base``   SS      256.5, 234.3, 278.7 ps      120.6, 111.8, 129.5 ps
 ``base``   TT      190.2, 174.1, 206.2 ps      87.6, 81.1, 93.9 ps
 ``base``   FF      153.2, 140.7, 165.7 ps      68.8, 63.8, 73.7 ps
-``pfc``    SS      253.9, 231.6, 276.1 ps      136.7, 126.7, 146.7 ps
-``pfc``    TT      188.9, 173.2, 204.6 ps      100.0, 92.4, 107.7 ps
-``pfc``    FF      152.4, 140.3, 164.6 ps      79.2, 73.1, 85.2 ps
+``pfc``    SS      254.9, 232.5, 277.2 ps      132.4, 121.6, 143.1 ps
+``pfc``    TT      190.0, 175.2, 204.8 ps      96.6, 88.9, 104.4 ps
+``pfc``    FF      153.4, 141.5, 165.2 ps      76.4, 70.4, 82.4 ps
 =========  ======  ==========================  ==========================
 
 The arrivals are timed in OpenROAD's timer on the views' parasitics, where sign-off's helper times them;

@@ -235,9 +235,9 @@ Ordering and collisions
    * - ``pfc``: pause event for a pair with a started copy
      - The started copy finishes. Later copies of the pair wait for the end of the pause.
    * - ``pfc``: pause event with q > 0 for a paused pair
-     - The timer is loaded again, so the pause ends 12q cycles after this event, earlier or later than
-       before.
-   * - ``pfc``: load and expiry of one timer in one cycle
+     - The resume time is loaded again, so the pause ends 12q cycles after this event, earlier or later
+       than before.
+   * - ``pfc``: load and expiry of one pair in one cycle
      - The load wins. The pause lasts 12q cycles from this event, and EXPIRE_COUNT does not count.
    * - ``pfc``: resume of a pair that is not paused
      - No effect but RESUME_COUNT.
@@ -334,10 +334,10 @@ Address         Name             Access  Contents
 ==============  ===============  ======  ==============================================================
 0x040           CLASS_MAP        RW      for class i (0 to 7): [4i+2] lossless, [4i+1:4i] lossless
                                          class, [4i+3] reads 0. Reset 0, every class lossy.
-0x044           PAUSE_STATUS     RO      bit 4p + l set while pair (p, l) is paused (timer not zero)
+0x044           PAUSE_STATUS     RO      bit 4p + l set while pair (p, l) is paused
 0x048           PAUSE_COUNT      RO      pause events with q > 0
 0x04C           RESUME_COUNT     RO      pause events with q = 0
-0x050           EXPIRE_COUNT     RO      timers that reached 0 by counting, not by a resume or reset
+0x050           EXPIRE_COUNT     RO      pauses that ran their 12q cycles, not ended by a resume or reset
 0x054           PAUSED_CONTEXTS  RO      [5:0] open contexts whose paused bit is set
 ==============  ===============  ======  ==============================================================
 

@@ -706,7 +706,7 @@ the area against the first form of the unit, a 16-bit timer and a 4-bit phase co
 Paused bits
 -----------
 
-The pair state is a 32-bit register in the pause unit with one bit for each running timer. It goes west
+The pair state is a 32-bit register in the pause unit with one bit for each paused pair. It goes west
 registered, and a second register at the scheduler covers the distance. Each context's paused bit is
 recomputed in every cycle and registered. It is set when the context's latched class is lossless and
 the pair state bit of its port and latched class is set, and every use of it is masked with the open
@@ -794,9 +794,9 @@ is.
 Pause unit region
 -----------------
 
-The kept credit region at the east edge is about 8.3 x 20.5 um, 170 um², and the timers' flip-flops alone
-take 184 um². The pause unit therefore has a kept region of its own, adjoining the credit region, with
-its area derived from the unit's contents.
+The kept credit region at the east edge is about 8.3 x 20.5 um, 170 um², and the resume times'
+flip-flops alone take 233 um². The pause unit therefore has a kept region of its own, adjoining the credit
+region. The table gives the unit's contents as synthesized (run record A1).
 
 .. list-table::
    :header-rows: 1
@@ -805,25 +805,26 @@ its area derived from the unit's contents.
    * - Item
      - Count
      - Area (um²)
-   * - timer and phase flip-flops at 0.36 um²
+   * - resume-time flip-flops at 0.3645 um²
      - 32 x 20 = 640
-     - 230
-   * - pair state and event register
-     - 54
-     - 19
-   * - decrement, phase and load logic, about 55 cells for each timer at 0.085 um²
-     - 1,760
-     - 150
+     - 233
+   * - cycle count, pair state and status flip-flops
+     - 60
+     - 22
+   * - clock gates of the resume times
+     - 32
+     - 8
+   * - adder of the resume time, compares, pair state and expiry count logic
+     -
+     - about 164
    * - pause unit
      -
-     - about 400
-   * - region at 65% utilization
-     -
-     - about 620
+     - about 427
 
-The region is at least 620 um², and after placement the unit's cells lie in it and fill at most 70% of
-it. The pair state and the scheduler's copy of it are one register each, so the 32 wires across the die
-have a whole cycle.
+The region, 468 um², holds the unit's registers and clock gates, which the floorplan check finds in it
+(267.7 um² placed, 57 % of the region in the build of run P5); the logic between them is placed freely.
+The pair state and the scheduler's copy of it are one register each, so the 32 wires across the die have
+a whole cycle.
 
 Tests of the pfc revision
 -------------------------

@@ -24,3 +24,8 @@ P4,pfc d63c801,detailed route,48,53004,9.2,0,2.0,0,0,,"placement density 0.85 fo
 F9,pfc d63c801,sign-off,48,53004,16.6,0,7.7,0,0,11150,"SIGNOFF PASS egr_pfc (29 passed), --record; IR 1.26% / 1.32%, 132.7 mW; bench before the every-pair timing case"
 F10,254bce5 at ac52be9,sign-off,48,45353,32.2,0,8.2,0,0,9918,"release run R1: make signoff SIGNOFF_ARGS=--release in a clean clone built at adbd927; SIGNOFF PASS egr (30 passed, views rebuilt equal, record met); own checks pass"
 F11,pfc ac52be9,sign-off,48,53004,16.6,0,7.7,0,0,11150,"release run R1: make REV=pfc signoff SIGNOFF_ARGS=--release; SIGNOFF PASS egr_pfc (31 passed, frozen, views rebuilt equal, record met); revision match pass; own floorplan check fails on utilization 51.88% (pending)"
+A1,pfc 68e6c33 (trial at aa84247),global route,48,49919,-17.1,-128.2,2.8,0,,9185,"pause unit with resume times against one cycle count; utilization 51.88% to 50.70%; placed pick loop +33.5 ps; SLVT 21.34% placed; GR setup SS after repair, hold FF; area is cells with scan twins"
+A2,pfc 68e6c33 (trial at aa84247),global route,48,49443,6.3,0,,14,,9091,"A1 with a longer synthesis search: 50.18%; placed worst path +6.3 ps (expiry count to EXPIRE_COUNT), SLVT 25.05% placed; 14 tracks of overflow in the final table; not taken"
+A2-xp,pfc 68e6c33 (trial at aa84247),global route,48,49986,11.3,,,5,,8354,"A1 with the kit's xp sizes and a longer search: 46.12%; placed pick loop +11.3 ps; 5 tracks of overflow; not taken"
+A3,pfc P4 RTL (trial at aa84247),global route,48,51014,38.7,0,,13,,9274,"P4 RTL with enables inferred as clock gates (+178 gates): 51.19%; placed pick loop +38.7 ps; 13 tracks of overflow; not taken"
+P5,pfc 68e6c33 with the eco stage of ee87012,eco,48,49919,8.3,0,7.0,0,0,9185,"A1's pause unit, project synthesis settings, density 0.85: router 6 calls to 0 violations; route SS -0.9 ps, eco +8.3 ps and FF hold +7.0 ps on the flow's extraction; eco stage now upsizes drivers of nets over the slew limit"
