@@ -258,15 +258,15 @@ ahead of the registers' mean on purpose):
      - ``pfc`` insertion mean / max, skew
    * - SS
      - 257.6 / 282.7 ps, 61.0 ps
-     - 254.8 / 286.6 ps, 64.1 ps
+     - 256.1 / 284.2 ps, 55.8 ps
    * - TT
      - 190.4 / 209.4 ps, 42.2 ps
-     - 189.2 / 215.2 ps, 48.5 ps
+     - 190.3 / 214.9 ps, 42.3 ps
    * - FF
      - 153.0 / 170.5 ps, 33.9 ps
-     - 152.3 / 175.8 ps, 40.4 ps
+     - 153.3 / 176.7 ps, 35.9 ps
 
-The clock-pin slew at TT is at most 48.7 ps (``base``) and 46.9 ps (``pfc``). The port budgets count
+The clock-pin slew at TT is at most 48.7 ps (``base``) and 45.5 ps (``pfc``, run F12's build). The port budgets count
 from the arrival at the register nearest the mean, as the table of the constraints above gives.
 
 Pins, layers and power
@@ -297,8 +297,8 @@ drop of 2% covers the whole path from the chip's bumps to the cells, with the bu
 each on a 40 um grid, VSS moved 20 um in x and y from VDD. The chip's bump map over the block must be at
 least as dense. The outline and pins are identical in the ``base`` and ``pfc`` revisions.
 
-On the ``workload`` run at TT, sign-off's power estimate is 132.5 mW for ``base`` (run F8) and 132.7 mW
-for ``pfc`` with one pair paused (run F9), with each 128 x 64 register file taken at 4 mW and the group
+On the ``workload`` run at TT, sign-off's power estimate is 132.5 mW for ``base`` (run F8) and 132.6 mW
+for ``pfc`` with one pair paused (run F12), with each 128 x 64 register file taken at 4 mW and the group
 table at 2 mW, since the macros have no power model. The static drop on those figures was 1.26% on VDD
 and 1.32% on VSS in both revisions.
 

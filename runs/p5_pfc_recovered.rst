@@ -65,3 +65,32 @@ the next stronger cell of its kind, before its timing repair (``flow/eco.tcl``).
 three drivers up (INVx1 to INVx2 among them), and the eco's final report on the flow's extraction left
 two load pins at 322.3 and 320.9 ps, under the limit at sign-off (below). The base build, rebuilt with
 the new stage, came out byte for byte as signed off, since its nets are all under the limit there.
+
+Sign-off, run F12
+-----------------
+
+``make REV=pfc signoff SIGNOFF_ARGS=--record VIEWS_THREADS=4`` at commit f87f631 (the build above and
+the views rebuilt from it):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 498 s
+   PASS  slack        36 of 36 items passed, 523 s
+   PASS  ir           2 of 2 items passed, 1568 s
+   PASS  sdc          21 of 21 items passed, 4255 s
+   SIGNOFF PASS egr_pfc: 30 passed; not applicable: antenna, levels, faults, record
+
+``func`` setup +14.8 / +155.6 / +207.5 ps and hold +23.3 / +14.2 / +6.0 ps at SS / TT / FF, ``shift``
+setup +490.2 / +592.8 / +645.4 ps; static IR drop 1.26 % on VDD and 1.32 % on VSS; 132.6 mW on the
+workload with one pair paused; cell area 10,856.1 um² against run F9's 11,149.7 um², wire 671,835 um
+against 700,879 um. The record in ``runs/signoff.csv`` is this run's. Sign-off's ``rtl`` check compared 17
+of 45,798 points, the pause unit's expiry count ``st_expire``, on 20,000 random cycles instead of a
+proof; ``make REV=pfc equiv`` proved the placed netlist (scan stitched, ``scan_en`` at 0) equal to the
+RTL.
+
+The project's own checks that followed: the revision match passed on the two routed DEFs; scan shift
+through 16 chains (964 or 965 flip-flops, and 103); four-state reset on the RTL and the placed netlist;
+SLVT share 21.34 % placed and 23.77 % final; clock insertion at SS 256.1 ps mean and 284.2 ps max, skew
+55.8 / 42.3 / 35.9 ps, clock-pin slew at TT 45.5 ps; the four view checks with their bad cases. The
+floorplan check failed on the utilization alone, 50.70 % against 50 %, so ``make REV=pfc signoff``
+ended with status 2.

@@ -25,16 +25,16 @@ egr_pfc,bench_pfc_pause_q2_cycles,30
 egr_pfc,bench_pfc_paused_min_port_cells_per_kcycle,82
 egr_pfc,bench_reads_per_kcycle,1000
 egr_pfc,bench_return_to_out_cycles,5
-egr_pfc,cell_area_um2,11149.7
+egr_pfc,cell_area_um2,10856.1
 egr_pfc,core_area_um2,21275.1
 egr_pfc,die_area_um2,21949.3
 egr_pfc,excepted_endpoints,651
 egr_pfc,exceptions,14
-egr_pfc,hold_slack_ns,0.007718
+egr_pfc,hold_slack_ns,0.005954
 egr_pfc,max_delays_ns,15.706
 egr_pfc,period_ns,0.853
-egr_pfc,power_mw,132.743
-egr_pfc,setup_slack_ns,0.016579
-egr_pfc,synth_cells,53328
-egr_pfc,timed_endpoints,80696
-egr_pfc,wire_length_um,700879
+egr_pfc,power_mw,132.63
+egr_pfc,setup_slack_ns,0.014829
+egr_pfc,synth_cells,50130
+egr_pfc,timed_endpoints,80637
+egr_pfc,wire_length_um,671835
