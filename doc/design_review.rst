@@ -280,7 +280,7 @@ column names the bench case or run that covers each finding.
      - Pause events are decoded and registered at the east edge beside the credit decode, and the
        registered 32-bit pair state goes west.
      - run records P3 and P4: the ``pfc`` layout routed and signed off (runs F9 and F11), setup +16.6 ps
-       at the slow corner
+       at the slow corner; with the pause unit of run record A1, run F12, +14.8 ps
    * - P5
      - The kept credit region at the east edge, about 8.3 x 20.5 um, cannot hold 32 timers of 16 bits,
        about 184 um² of flip-flops.
@@ -288,7 +288,7 @@ column names the bench case or run that covers each finding.
      - The pause unit has a kept region of its own beside the credit region, at least 620 um², derived from
        its contents in the specification, section Pause unit region.
      - floorplan check of the ``pfc`` placement: all 712 cells of the pause unit inside its region, which
-       they fill to 55.0%
+       they fill to 55.0%; with the resume times of run record A1 (run P5), all 732 inside, at 57.2%
 
 Findings on the landed base
 ===========================

@@ -424,7 +424,7 @@ Size
 
 The planned size is the measured one. ``base`` is 45,353 cells (sign-off's ``logic_cells``, with the
 sign-off synthesis settings) at ``CONTEXTS`` = 48, with 11 macros, and ``pfc`` is ``base`` plus its own
-measured drop, which run record S2 gives. ``CONTEXTS``, the number of read contexts, moves the size
+measured drop, which run records S2 and A1 give (49,919 cells with the pause unit of run record A1). ``CONTEXTS``, the number of read contexts, moves the size
 most, because the pick, the share compare and the start order all grow with it. It may lie between 24
 and 48.
 

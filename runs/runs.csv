@@ -30,3 +30,5 @@ A2-xp,pfc 68e6c33 (trial at aa84247),global route,48,49986,11.3,,,5,,8354,"A1 wi
 A3,pfc P4 RTL (trial at aa84247),global route,48,51014,38.7,0,,13,,9274,"P4 RTL with enables inferred as clock gates (+178 gates): 51.19%; placed pick loop +38.7 ps; 13 tracks of overflow; not taken"
 P5,pfc 68e6c33 with the eco stage of ee87012,eco,48,49919,8.3,0,7.0,0,0,9185,"A1's pause unit, project synthesis settings, density 0.85: router 6 calls to 0 violations; route SS -0.9 ps, eco +8.3 ps and FF hold +7.0 ps on the flow's extraction; eco stage now upsizes drivers of nets over the slew limit"
 F12,pfc 68e6c33 at f87f631,sign-off,48,49919,14.8,0,6.0,0,0,10856,"make REV=pfc signoff SIGNOFF_ARGS=--record on the P5 build: SIGNOFF PASS egr_pfc (30 passed); IR 1.26% / 1.32%, 132.6 mW; revision match pass; own floorplan check fails on utilization 50.70% (pending)"
+F13,254bce5 at e7d9ffd,sign-off,48,45353,32.2,0,8.2,0,0,9918,"release run R2 from a clean clone of e7d9ffd: make signoff SIGNOFF_ARGS=--release; SIGNOFF PASS egr (30 passed, views rebuilt equal, record met); own checks pass"
+F14,pfc 68e6c33 at e7d9ffd,sign-off,48,49919,14.8,0,6.0,0,0,10856,"release run R2: make REV=pfc signoff SIGNOFF_ARGS=--release; SIGNOFF PASS egr_pfc (31 passed, frozen, views rebuilt equal, record met)"
