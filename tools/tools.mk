@@ -61,3 +61,17 @@ define EQUIVALENCE
   -e 's|@CONSTANTS@|$(4)|' -e 's|@THREADS@|$(EGR_THREADS)|' $(EQUIV_JOB) > $(1)/job.yaml
 @cd $$(readlink -f $(1)) && eqcheck --config job.yaml > equiv.out 2>&1; status=$$?; tail -n 5 equiv.out; exit $$status
 endef
+
+# Equivalence of a netlist with another that has the same registers, such as a patched layout's netlist with
+# the synthesized netlist of the changed RTL: $(1) work folder, $(2) reference netlist, $(3) netlist, $(4)
+# output ports taken off both, $(5) inputs held constant
+define EQUIVALENCE_NETLISTS
+@rm -rf $(1)
+@mkdir -p $(1)/in
+@python3 scripts/drop_ports.py $(2) $(4) > $(1)/in/ref.v
+@python3 scripts/drop_ports.py $(3) $(4) > $(1)/in/net.v
+@: > $(1)/in/ref.v.boxes
+@sed -e '/^hints:/d' -e 's|@LIBERTY@|$(foreach lib,$(LAYOUT_LIBS),$(lib),)|; s|,]|]|' \
+  -e 's|@CONSTANTS@|$(5)|' -e 's|@THREADS@|$(EGR_THREADS)|' $(EQUIV_JOB) > $(1)/job.yaml
+@cd $$(readlink -f $(1)) && eqcheck --config job.yaml > equiv.out 2>&1; status=$$?; tail -n 5 equiv.out; exit $$status
+endef
