@@ -21,8 +21,37 @@ DESIGN = design_pfc.json
 # the outline is the base's, so the pfc cells may fill it up to the specification's 50 %
 FLOORPLAN_ARGS = --utilization-max 50
 OWN_CHECKS = check-floorplan check-scan check-reset check-slvt check-clock revision-match views-check
+else ifeq ($(REV),share)
+B ?= build/egr_share
+SIGNOFF_CONFIG ?= signoff/egr_share.toml
+SRC = $(B)/src
+RTL_FILES ?= $(SRC)/rtl/egr_pkg.sv $(filter-out $(SRC)/rtl/egr_pkg.sv,$(sort $(shell find $(SRC)/rtl -name '*.sv')))
+SOURCES = src
+DFT = $(B)/dft
+DESIGN = design_share.json
+PATCHES ?= eco/share/base_rtl.patch eco/share/base_tb.patch
+START_REV = base
+OWN_CHECKS = check-floorplan check-scan check-reset check-slvt check-clock views-check
+else ifeq ($(REV),pfc_share)
+B ?= build/egr_pfc_share
+SIGNOFF_CONFIG ?= signoff/egr_pfc_share.toml
+SRC = $(B)/src
+RTL_FILES ?= $(SRC)/rtl/egr_pkg.sv $(filter-out $(SRC)/rtl/egr_pkg.sv,$(sort $(shell find $(SRC)/rtl -name '*.sv')))
+SOURCES = src
+DFT = $(B)/dft
+DESIGN = design_pfc_share.json
+PATCHES ?= eco/pfc/rtl.patch eco/pfc/tb.patch eco/share/pfc_rtl.patch eco/share/pfc_tb.patch
+START_REV = pfc
+FLOORPLAN_ARGS = --utilization-max 50
+OWN_CHECKS = check-floorplan check-scan check-reset check-slvt check-clock revision-match views-check
 else
-$(error REV is base or pfc, not $(REV))
+$(error REV is base, pfc, share or pfc_share, not $(REV))
+endif
+
+# The share revisions are a functional change made on the routed layouts of base and pfc: their stages
+# start from that revision's final database.
+ifdef START_REV
+START = $(if $(filter base,$(START_REV)),build/egr,build/egr_$(START_REV))
 endif
 
 SDC_FUNC = constraints/egr_func.sdc
@@ -56,9 +85,12 @@ define staged
 	fi
 endef
 
-# pfc sources: the base's, patched by every patch of eco/pfc but the scheduler trial
+# pfc sources: the base's, patched by every patch of eco/pfc but the scheduler trial; share sources: the base's
+# or pfc's, patched by the change's patches
 ifeq ($(REV),pfc)
 PATCHES = $(filter-out eco/pfc/sched_trial.patch,$(sort $(wildcard eco/pfc/*.patch)))
+endif
+ifdef SRC
 SOURCE_FILES = $(sort $(shell find rtl tb model -type f))
 COPY_SOURCES = rm -rf $(SRC) && mkdir -p $(SRC) && cp -r rtl tb model $(SRC) \
   $(foreach patch,$(PATCHES),&& patch -p1 --forward --no-backup-if-mismatch -d $(SRC) < $(patch))
@@ -76,12 +108,46 @@ $(1): $(2) | $(B)/logs
 	$$(call staged,$(1),$(4),$(3) flow/$(1).tcl $(FLOW_SHARED) $(SDC_FILES),$$(call PNR_STAGE,$(1)))
 endef
 
+ifndef START_REV
 $(eval $(call layout,floorplan,synth,$(B)/synth.v,$(B)/1_floorplan.odb $(B)/1_floorplan.def))
 $(eval $(call layout,place,floorplan,$(B)/1_floorplan.odb,$(B)/2_place.odb $(B)/2_place.def $(B)/2_place.v))
 $(eval $(call layout,cts,place,$(B)/2_place.odb,$(B)/3_cts.odb))
 $(eval $(call layout,groute,cts,$(B)/3_cts.odb,$(B)/4_groute.odb))
 $(eval $(call layout,route,groute,$(B)/4_groute.odb,$(B)/5_route.odb))
 $(eval $(call layout,eco,route,$(B)/5_route.odb $(B)/5_route.spef,$(B)/5_eco.odb))
+else
+# The change's stages on the start revision's final database: the netlist patch, placement of new cells with
+# every start cell locked, the route of the nets that changed, and a repair by sizing and buffering that
+# moves no start cell. The finish stage is the start revision's own.
+.PHONY: start patch eco-place eco-route equiv-patch
+start:
+	$(MAKE) --no-print-directory REV=$(START_REV) finish
+
+ECO_SCRIPTS = eco/share/procs.tcl flow/scan.tcl $(FLOW_SHARED)
+ECO_STAGE = EGR_START=$(START) $(PNR_SCRIPT) -log $(B)/logs/$(1).log eco/share/$(2).tcl > /dev/null
+
+# $(1) target, $(2) script, $(3) target before, $(4) its output, $(5) outputs
+define eco_layout
+$(1): $(3) | $(B)/logs
+	$$(call staged,$(1),$(5),$(4) eco/share/$(2).tcl $(ECO_SCRIPTS) $(SDC_FILES),$$(call ECO_STAGE,$(1),$(2)))
+endef
+
+$(eval $(call eco_layout,patch,patch,start synth,$(START)/6_final.odb,\
+  $(B)/5_patch.odb $(B)/5_patch.v $(B)/5_patch_removed.txt $(B)/5_patch_nets.txt))
+$(eval $(call eco_layout,eco-place,place,patch,$(B)/5_patch.odb $(B)/5_patch_added.txt,$(B)/5_patch_place.odb))
+$(eval $(call eco_layout,eco-route,route,eco-place,$(B)/5_patch_place.odb $(B)/5_patch_nets.txt,\
+  $(B)/5_route.odb $(B)/5_route.spef))
+$(eval $(call eco_layout,eco,repair,eco-route,$(B)/5_route.odb $(B)/5_route.spef,$(B)/5_eco.odb))
+
+# the patched netlist, with its scan chains held in functional mode, against the synthesized netlist of the
+# changed RTL, which equiv-synth proves equal to that RTL
+equiv-patch: patch
+	$(call staged,equiv_patch,$(B)/eq_patch/equiv.out,$(B)/synth.v $(B)/5_patch.v $(EQUIV_JOB) tools/tools.mk scripts/drop_ports.py,$(MAKE) --no-print-directory equiv-netlists-run EQ_DIR=$(B)/eq_patch EQ_REF=$(B)/synth.v EQ_NET=$(B)/5_patch.v EQ_PORTS=scan_out EQ_CONSTANTS="$(EQUIV_SCAN_HOLD)")
+
+.PHONY: equiv-netlists-run
+equiv-netlists-run:
+	$(call EQUIVALENCE_NETLISTS,$(EQ_DIR),$(EQ_REF),$(EQ_NET),$(EQ_PORTS),$(EQ_CONSTANTS))
+endif
 $(eval $(call layout,finish,eco,$(B)/5_eco.odb,$(B)/6_final.odb $(B)/6_final.def $(B)/6_final.v $(B)/6_final.gds))
 
 # equivalence with the RTL: the synthesized netlist, and the placed one with scan stitched
@@ -96,11 +162,24 @@ equiv: place
 equiv-run:
 	$(call EQUIVALENCE,$(EQ_DIR),$(EQ_NET),$(EQ_PORTS),$(EQ_CONSTANTS))
 
-# floorplan and scan targets on the placed design, and each check on its bad cases
-check-floorplan: place
-	python3 scripts/check_floorplan.py $(B)/2_place.def flow/settings.tcl --netlist $(B)/synth.v $(FLOORPLAN_ARGS)
-	cmp $(B)/bumps.toml signoff/egr.bumps.toml
-	sh tests/cases/check_floorplan_bad.sh $(B)/2_place.def
+# floorplan and scan targets on the placed design, or on the final one of a change made on a routed layout,
+# and each check on its bad cases
+ifndef START_REV
+CHECK_STAGE = place
+CHECK_DEF = $(B)/2_place.def
+CHECK_NETLIST = $(B)/2_place.v
+BUMPS = $(B)/bumps.toml
+else
+CHECK_STAGE = finish
+CHECK_DEF = $(B)/6_final.def
+CHECK_NETLIST = $(B)/6_final.v
+BUMPS = $(START)/bumps.toml
+endif
+
+check-floorplan: $(CHECK_STAGE)
+	python3 scripts/check_floorplan.py $(CHECK_DEF) flow/settings.tcl --netlist $(B)/synth.v $(FLOORPLAN_ARGS)
+	cmp $(BUMPS) signoff/egr.bumps.toml
+	sh tests/cases/check_floorplan_bad.sh $(CHECK_DEF)
 
 check-stages: place
 	$(PNR_SCRIPT) tests/cases/flow_checks_bad.tcl
@@ -109,20 +188,20 @@ check-stages: place
 SIM_THREADS ?= 4
 CELL_MODELS = $(ASAP7)/verilog/stdcell
 
-check-scan: place
-	python3 scripts/scan_shift.py $(B)/2_place.v --cells $(CELL_MODELS) --work $(DFT)/scan --write-chains $(DFT)/scan/chains.txt
-	sh tests/cases/scan_shift_bad.sh $(B)/2_place.v $(DFT)/scan/chains.txt $(CELL_MODELS) $(DFT)/scan_bad
+check-scan: $(CHECK_STAGE)
+	python3 scripts/scan_shift.py $(CHECK_NETLIST) --cells $(CELL_MODELS) --work $(DFT)/scan --write-chains $(DFT)/scan/chains.txt
+	sh tests/cases/scan_shift_bad.sh $(CHECK_NETLIST) $(DFT)/scan/chains.txt $(CELL_MODELS) $(DFT)/scan_bad
 
-check-reset: place
+check-reset: $(CHECK_STAGE)
 	python3 scripts/reset_check.py --cells $(CELL_MODELS) --work $(DFT)/reset $(if $(DESIGN),--design $(DESIGN))
-	python3 scripts/reset_check.py --cells $(CELL_MODELS) --work $(DFT)/reset_netlist --netlist $(B)/2_place.v
+	python3 scripts/reset_check.py --cells $(CELL_MODELS) --work $(DFT)/reset_netlist --netlist $(CHECK_NETLIST)
 	sh tests/cases/reset_check_bad.sh $(CELL_MODELS) $(DFT)/reset_bad
 
 check-slvt: finish
-	python3 scripts/slvt_share.py $(B)/2_place.def
-	python3 scripts/slvt_share.py $(B)/6_final.def
-	python3 scripts/slvt_share.py $(B)/2_place.v
-	sh tests/cases/slvt_share_bad.sh $(B)/2_place.v $(DFT)/slvt_bad
+	python3 scripts/slvt_share.py $(CHECK_DEF)
+	$(if $(START_REV),,python3 scripts/slvt_share.py $(B)/6_final.def)
+	python3 scripts/slvt_share.py $(CHECK_NETLIST)
+	sh tests/cases/slvt_share_bad.sh $(CHECK_NETLIST) $(DFT)/slvt_bad
 
 # clock insertion and skew over every register and macro clock pin, and the check on its bad case
 check-clock: finish
@@ -153,9 +232,9 @@ congestion-picture: groute
 	  --lef $(ASAP7_LEF)/fakeregfile_128x64.lef --lef $(ASAP7_LEF)/fakeram7_256x32.lef --settings flow/settings.tcl --revision $(REV)
 	convert $(B)/4_groute_congestion.ppm $(B)/4_groute_congestion.png
 
-# the pfc layout against the base's routed layout
+# the pfc layout against the base's routed layout, and the same for the change on both
 revision-match: finish
-	python3 scripts/revision_match.py build/egr/6_final.def build/egr_pfc/6_final.def
+	python3 scripts/revision_match.py $(if $(START_REV),build/egr_share,build/egr)/6_final.def $(B)/6_final.def
 
 bench: $(SOURCES)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
