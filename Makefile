@@ -30,6 +30,7 @@ SOURCES = src
 DFT = $(B)/dft
 DESIGN = design_share.json
 PATCHES ?= eco/share/base_rtl.patch eco/share/base_tb.patch
+BEFORE_PATCHES = eco/share/base_tb.patch
 START_REV = base
 OWN_CHECKS = check-floorplan check-scan check-reset check-slvt check-clock views-check
 else ifeq ($(REV),pfc_share)
@@ -41,6 +42,7 @@ SOURCES = src
 DFT = $(B)/dft
 DESIGN = design_pfc_share.json
 PATCHES ?= eco/pfc/rtl.patch eco/pfc/tb.patch eco/share/pfc_rtl.patch eco/share/pfc_tb.patch
+BEFORE_PATCHES = eco/pfc/rtl.patch eco/pfc/tb.patch eco/share/pfc_tb.patch
 START_REV = pfc
 FLOORPLAN_ARGS = --utilization-max 50
 OWN_CHECKS = check-floorplan check-scan check-reset check-slvt check-clock revision-match views-check
@@ -147,6 +149,20 @@ equiv-patch: patch
 .PHONY: equiv-netlists-run
 equiv-netlists-run:
 	$(call EQUIVALENCE_NETLISTS,$(EQ_DIR),$(EQ_REF),$(EQ_NET),$(EQ_PORTS),$(EQ_CONSTANTS))
+
+# The change's bench cases pass on its RTL, and fail on the release 1.0 RTL with the same bench, which the
+# start revision's patches and the bench patch alone give.
+SHARE_CASES = share_after_last share_first_cycle
+BEFORE = $(B)/src_before
+.PHONY: share-cases
+share-cases: src
+	rm -rf $(BEFORE) && mkdir -p $(BEFORE) && cp -r rtl tb model $(BEFORE) \
+	  $(foreach patch,$(BEFORE_PATCHES),&& patch -p1 -s --forward --no-backup-if-mismatch -d $(BEFORE) < $(patch))
+	status=0; \
+	python3 scripts/bench_cases.py $(SHARE_CASES) --design $(DESIGN) --cells $(CELL_MODELS) --work $(B)/cases || status=1; \
+	python3 scripts/bench_cases.py $(SHARE_CASES) --design $(DESIGN) --cells $(CELL_MODELS) --work $(B)/cases_before \
+	  --sources $(BEFORE) --expect-fail || status=1; \
+	exit $$status
 endif
 $(eval $(call layout,finish,eco,$(B)/5_eco.odb,$(B)/6_final.odb $(B)/6_final.def $(B)/6_final.v $(B)/6_final.gds))
 
@@ -239,8 +255,9 @@ revision-match: finish
 bench: $(SOURCES)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
-model:
-	bash model/murphi/run.sh
+# the protocol models of the revision's sources
+model: $(SOURCES)
+	bash $(if $(SRC),$(SRC)/)model/murphi/run.sh
 
 # sign-off and the project's own checks, all of them run whatever fails first
 SIGNOFF_ARGS ?=

@@ -106,7 +106,37 @@ diff -ruN a/tb/egr_tb.sv b/tb/egr_tb.sv
    // error inputs and their records
    task automatic test_errors();
      int handle;
-@@ -2248,6 +2339,8 @@
+@@ -2218,6 +2309,29 @@
+     check_registers("registers");
+   endtask
+ 
++  // share cases after a run's own test, named in +share= and joined by +
++  task automatic run_share_cases();
++    string list;
++    string name;
++    if (!$value$plusargs("share=%s", list)) begin
++      return;
++    end
++    list = {list, "+"};
++    name = "";
++    for (int i = 0; i < list.len(); i++) begin
++      if (list[i] != "+") begin
++        name = {name, string'(list[i])};
++        continue;
++      end
++      case (name)
++        "after_last": test_share_after_last();
++        "first_cycle": test_share_first_cycle();
++        default: model.fail($sformatf("unknown share case %s", name));
++      endcase
++      name = "";
++    end
++  endtask
++
+   // test
+   initial begin : test_main
+     if (!$value$plusargs("test=%s", test_name)) begin
+@@ -2248,8 +2362,11 @@
        "errors": test_errors();
        "random": test_random();
        "registers": test_registers();
@@ -114,4 +144,7 @@ diff -ruN a/tb/egr_tb.sv b/tb/egr_tb.sv
 +      "share_first_cycle": test_share_first_cycle();
        default: model.fail($sformatf("unknown test %s", test_name));
      endcase
++    run_share_cases();
      $display("%s: %0d cycles, %0d descriptors, %0d reads, %0d cells, %0d releases since the last core reset", test_name,
+              cycle, model.dsc_count, model.read_total, model.cell_total, model.release_total);
+     finish_run();

@@ -106,7 +106,37 @@ diff -ruN a/tb/egr_tb.sv b/tb/egr_tb.sv
    // error inputs and their records
    task automatic test_errors();
      int handle;
-@@ -3706,6 +3797,8 @@
+@@ -3676,6 +3767,29 @@
+     end
+   endtask
+ 
++  // share cases after a run's own test, named in +share= and joined by +
++  task automatic run_share_cases();
++    string list;
++    string name;
++    if (!$value$plusargs("share=%s", list)) begin
++      return;
++    end
++    list = {list, "+"};
++    name = "";
++    for (int i = 0; i < list.len(); i++) begin
++      if (list[i] != "+") begin
++        name = {name, string'(list[i])};
++        continue;
++      end
++      case (name)
++        "after_last": test_share_after_last();
++        "first_cycle": test_share_first_cycle();
++        default: model.fail($sformatf("unknown share case %s", name));
++      endcase
++      name = "";
++    end
++  endtask
++
+   // test
+   initial begin : test_main
+     if (!$value$plusargs("test=%s", test_name)) begin
+@@ -3706,9 +3820,12 @@
        "errors": test_errors();
        "random": test_random();
        "registers": test_registers();
@@ -115,3 +145,7 @@ diff -ruN a/tb/egr_tb.sv b/tb/egr_tb.sv
        default: model.fail($sformatf("unknown test %s", test_name));
      endcase
      run_pfc_cases();
++    run_share_cases();
+     $display("%s: %0d cycles, %0d descriptors, %0d reads, %0d cells, %0d releases since the last core reset", test_name,
+              cycle, model.dsc_count, model.read_total, model.cell_total, model.release_total);
+     finish_run();
