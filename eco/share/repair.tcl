@@ -105,7 +105,12 @@ if {$setup < $eco_setup_margin || $hold < $eco_hold_margin || $electrical > 0} {
     }
   }
   puts "eco repair: [dict size $nets] nets routed again"
-  global_route -end_incremental
+  tee -variable routing [list global_route -end_incremental -verbose]
+  set overflow [final_overflow $routing]
+  puts "eco repair: global route overflow $overflow in the final table"
+  if {$overflow > 0} {
+    error "global route overflow of $overflow tracks after the repair"
+  }
 
   lassign [split $signal_layers -] bottom_layer top_layer
   set violations 1

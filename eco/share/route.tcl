@@ -42,7 +42,12 @@ foreach name $names {
   }
 }
 puts "eco route: [llength $names] nets routed again"
-global_route -end_incremental
+tee -variable routing [list global_route -end_incremental -verbose]
+set overflow [final_overflow $routing]
+puts "eco route: global route overflow $overflow in the final table"
+if {$overflow > 0} {
+  error "global route overflow of $overflow tracks after the route"
+}
 
 lassign [split $signal_layers -] bottom_layer top_layer
 set violations 1
