@@ -141,6 +141,14 @@ $(eval $(call eco_layout,eco-route,route,eco-place,$(B)/5_patch_place.odb $(B)/5
   $(B)/5_route.odb $(B)/5_route.spef))
 $(eval $(call eco_layout,eco,repair,eco-route,$(B)/5_route.odb $(B)/5_route.spef,$(B)/5_eco.odb))
 
+# the pick loop and the worst setup and hold of the start revision's final layout and of the change's, timed
+# alike (eco/share/final_timing.tcl), into $(B)/logs/timing_start.log and timing_final.log
+.PHONY: eco-timing
+eco-timing: finish
+	EGR_TIMED=$(START) EGR_TIMED_NAME=start $(PNR_SCRIPT) -log $(B)/logs/timing_start.log eco/share/final_timing.tcl > /dev/null
+	EGR_TIMED=$(B) EGR_TIMED_NAME=final $(PNR_SCRIPT) -log $(B)/logs/timing_final.log eco/share/final_timing.tcl > /dev/null
+	grep -h "^slow:\|^fast:\|^pick:" $(B)/logs/timing_start.log $(B)/logs/timing_final.log
+
 # the patched netlist, with its scan chains held in functional mode, against the synthesized netlist of the
 # changed RTL, which equiv-synth proves equal to that RTL
 equiv-patch: patch
