@@ -243,11 +243,19 @@ picture:
 	EGR_BUILD=$(B) EGR_STAGE=$(PICTURE_STAGE) QT_QPA_PLATFORM=offscreen openroad -exit -gui flow/picture.tcl
 
 # small copies of the routed layout and the congestion map for the documents, in 64 colours
+# (for a change on a routed layout, the cells that it added, resized and removed are ringed instead, and
+# there is no global route of the whole design to draw)
 doc-pictures:
 	$(MAKE) --no-print-directory picture PICTURE_STAGE=6_final
+ifeq ($(START_REV),)
 	convert $(B)/6_final.png -colors 64 PNG8:doc/images/$(notdir $(B))_routed.png
 	$(MAKE) --no-print-directory congestion-picture
 	convert $(B)/4_groute_congestion.png -colors 64 PNG8:doc/images/$(notdir $(B))_groute_congestion.png
+else
+	python3 scripts/eco_cells.py $(START)/6_final.def $(B)/6_final.def --draw $(B)/eco_cells.mvg > $(B)/eco_cells.txt
+	convert $(B)/6_final.png -fill none -strokewidth 2 -draw "$$(grep -v '^#' $(B)/eco_cells.mvg)" \
+	  -colors 64 PNG8:doc/images/$(notdir $(B))_routed.png
+endif
 
 # congestion map of the global route, drawn from its guides
 congestion-picture: groute
