@@ -62,6 +62,24 @@ define EQUIVALENCE
 @cd $$(readlink -f $(1)) && eqcheck --config job.yaml > equiv.out 2>&1; status=$$?; tail -n 5 equiv.out; exit $$status
 endef
 
+# The same comparison as a bad case, which passes only where the checker ends with a verdict other than
+# equivalent (exit 1, different, or 2, no answer), so that a crash or a missing input does not count:
+# $(1) to $(5) as for EQUIVALENCE_NETLISTS
+define EQUIVALENCE_NETLISTS_BAD
+@rm -rf $(1)
+@mkdir -p $(1)/in
+@python3 scripts/drop_ports.py $(2) $(4) > $(1)/in/ref.v
+@python3 scripts/drop_ports.py $(3) $(4) > $(1)/in/net.v
+@: > $(1)/in/ref.v.boxes
+@sed -e '/^hints:/d' -e 's|@LIBERTY@|$(foreach lib,$(LAYOUT_LIBS),$(lib),)|; s|,]|]|' \
+  -e 's|@CONSTANTS@|$(5)|' -e 's|@THREADS@|$(EGR_THREADS)|' $(EQUIV_JOB) > $(1)/job.yaml
+@cd $$(readlink -f $(1)) && eqcheck --config job.yaml > equiv.out 2>&1; status=$$?; tail -n 1 equiv.out; \
+  case $$status in \
+    1|2) echo "PASS  bad case: $(3) is not proved equal to $(2) (exit $$status)" ;; \
+    *) echo "FAIL  bad case: exit $$status, where 1 or 2 was expected"; exit 1 ;; \
+  esac
+endef
+
 # Equivalence of a netlist with another that has the same registers, such as a patched layout's netlist with
 # the synthesized netlist of the changed RTL: $(1) work folder, $(2) reference netlist, $(3) netlist, $(4)
 # output ports taken off both, $(5) inputs held constant
