@@ -32,7 +32,7 @@ DESIGN = design_share.json
 PATCHES ?= eco/share/base_rtl.patch eco/share/base_tb.patch
 BEFORE_PATCHES = eco/share/base_tb.patch
 START_REV = base
-OWN_CHECKS = check-floorplan check-scan check-reset check-slvt check-clock views-check
+OWN_CHECKS = check-floorplan check-scan check-reset check-slvt check-clock equiv-final views-check
 else ifeq ($(REV),pfc_share)
 B ?= build/egr_pfc_share
 SIGNOFF_CONFIG ?= signoff/egr_pfc_share.toml
@@ -45,7 +45,7 @@ PATCHES ?= eco/pfc/rtl.patch eco/pfc/tb.patch eco/share/pfc_rtl.patch eco/share/
 BEFORE_PATCHES = eco/pfc/rtl.patch eco/pfc/tb.patch eco/share/pfc_tb.patch
 START_REV = pfc
 FLOORPLAN_ARGS = --utilization-max 50
-OWN_CHECKS = check-floorplan check-scan check-reset check-slvt check-clock revision-match views-check
+OWN_CHECKS = check-floorplan check-scan check-reset check-slvt check-clock equiv-final revision-match views-check
 else
 $(error REV is base, pfc, share or pfc_share, not $(REV))
 endif
@@ -154,9 +154,20 @@ eco-timing: finish
 equiv-patch: patch
 	$(call staged,equiv_patch,$(B)/eq_patch/equiv.out,$(B)/synth.v $(B)/5_patch.v $(EQUIV_JOB) tools/tools.mk scripts/drop_ports.py,$(MAKE) --no-print-directory equiv-netlists-run EQ_DIR=$(B)/eq_patch EQ_REF=$(B)/synth.v EQ_NET=$(B)/5_patch.v EQ_PORTS=scan_out EQ_CONSTANTS="$(EQUIV_SCAN_HOLD)")
 
-.PHONY: equiv-netlists-run
+# the final netlist against the synthesized netlist of the changed RTL, as sign-off's equiv check compares
+# them, then the start revision's final netlist against the same, which must not be proved equal
+.PHONY: equiv-final
+equiv-final: finish
+	$(MAKE) --no-print-directory equiv-netlists-run EQ_DIR=$(B)/eq_final EQ_REF=$(B)/synth.v EQ_NET=$(B)/6_final.v \
+	  EQ_PORTS=scan_out EQ_CONSTANTS="$(EQUIV_SCAN_HOLD)"
+	$(MAKE) --no-print-directory equiv-netlists-bad-run EQ_DIR=$(B)/eq_final_bad EQ_REF=$(B)/synth.v \
+	  EQ_NET=$(START)/6_final.v EQ_PORTS=scan_out EQ_CONSTANTS="$(EQUIV_SCAN_HOLD)"
+
+.PHONY: equiv-netlists-run equiv-netlists-bad-run
 equiv-netlists-run:
 	$(call EQUIVALENCE_NETLISTS,$(EQ_DIR),$(EQ_REF),$(EQ_NET),$(EQ_PORTS),$(EQ_CONSTANTS))
+equiv-netlists-bad-run:
+	$(call EQUIVALENCE_NETLISTS_BAD,$(EQ_DIR),$(EQ_REF),$(EQ_NET),$(EQ_PORTS),$(EQ_CONSTANTS))
 
 # The change's bench cases pass on its RTL, and fail on the release 1.0 RTL with the same bench, which the
 # start revision's patches and the bench patch alone give.
