@@ -154,10 +154,12 @@ change. The review's own findings on the change are R13a to R13c.
        copies become candidates in the cycle after the previous packet's last read, a port that already
        has a credit reads cell 0 alone (model switch ``SHARE_FROM_FIRST_CYCLE``).
      - medium
-     - Open. The bit can be registered from the pick's next-state values, as the in-step pairs are, which
-       keeps the start-order logic out of the loop. The multicast run is not affected, because every port
-       has run out of credits when a packet starts there.
-     - pipeline model; a bench case is still to be written
+     - Closed in release 1.1 by the change ``share`` (section Third review, release 1.1). A head waits
+       for a sibling head whose port carries no started packet in the same cycle, from the sibling's first
+       cycle as head. Release 1.0 keeps the weakness. The multicast run is not affected, because every
+       port has run out of credits when a packet starts there.
+     - pipeline model with ``CANDIDATE_NOW``; bench cases ``share_after_last`` and ``share_first_cycle``,
+       which fail on the 1.0 RTL and pass on 1.1; run record X1; runs F15 and F16
 
 
 Second review of the plan
@@ -334,3 +336,69 @@ These findings came from reading the signed-off base and the signed-off ``pfc`` 
        revision now fills 50.70%: still over 50%, listed as open.
      - run records A1, A2 and A3 (synthesis, placement and global route of each attempt), P5 (the
        build) and F12 (its sign-off)
+
+
+Third review, release 1.1
+=========================
+
+Release 1.1 closes R13e by a change named ``share``, made on the routed 1.0 layouts of both revisions. One
+reviewer, reading only, took the requirements, the plan of the change, review rows R13 to R13e, the
+specification, the scheduler's RTL, the layout and scan stages and both sign-off configurations, and
+reported the five cases below. Each was checked against the RTL before the change was made, and the plan
+was fixed. The last column names the bench case or run that covers each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 35 8 26 23
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - A candidate bit registered from the pick's next-state values depends on ``taken`` and the last-cell
+       flag, so its fan-in is the whole 8-way select. Copied as new cells beside the locked 1.0 select, it
+       doubles the load on every register of the loop, against +14.8 ps of setup at SS in ``pfc``, and
+       adds area to ``pfc``.
+     - high
+     - The hold reads each sibling port's started-context register (``run_q``), which the loop already
+       has. The change removes the eight candidate registers and their gates, and the patch moves their
+       loads to one new inverter of ``run_q`` for each port, placed beside that register. Moving the loads
+       onto the register's own inverters instead cost the ``pfc`` pick loop 6 ps at SS.
+     - run record X1: cells added and removed, pick loop and worst setup at SS beside 1.0's, ``pfc``
+       utilization; the patched netlist proved equal to the synthesized netlist of the changed RTL, and
+       sign-off's ``equiv`` against it
+   * - E2
+     - The sweep removes 1.0 gates, and a resized cell in rows at a density of 0.85 is moved by the
+       legalizer. ``[frozen]`` placement fails on each.
+     - medium
+     - Every start cell stays locked. A resized start cell keeps its size only where the larger cell fits
+       where it stands, and otherwise gets its old master back. Each removed start cell and the eight
+       removed clock sinks are listed under ``except`` by name.
+     - ``[frozen]`` placement and clock_tree in runs F15 and F16 (0 cells moved)
+   * - E3
+     - A bit from next-state values misses the copy allocator's open. Mask {1, 6} on idle ports, port 1
+       with credits and port 6 without, copies opened in T-1 and T: in T+1, port 6's first cycle as a
+       candidate, port 1 reads cell 0 alone. A case after the previous packet's last read passes
+       regardless.
+     - medium
+     - The hold covers the first cycle as head, which is also the cycle in which the copies are armed. A
+       second bench case builds this one, and the pipeline model runs with ``CANDIDATE_NOW``, which also
+       sets ``SHARE_FROM_FIRST_CYCLE``.
+     - bench cases ``share_after_last`` and ``share_first_cycle``, both failing on the 1.0 RTL and
+       passing on 1.1 in each revision (``make REV=share share-cases``, in CI); pipeline model run
+   * - E4
+     - One ``share`` patch applied after the ``pfc`` patch is rejected, because the ``pfc`` patch rewrote
+       the candidate register's line and renamed the second-head terms.
+     - medium
+     - One patch for each revision.
+     - ``make REV=pfc_share src`` in CI applies the ``pfc`` and ``share`` patches
+   * - E5
+     - New flip-flops stitched next to their neighbours leave one chain four over the others, and the
+       floorplan check's balance item fails.
+     - low
+     - The change adds no flip-flop. It removes eight from one chain, so runs of flip-flops move between
+       neighbouring chains at their south ends until the chains differ by one at most.
+     - floorplan check and scan shift check on both ECO layouts (run record X1)
+

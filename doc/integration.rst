@@ -7,6 +7,13 @@ queue manager and buffer manager on its north edge, and the AHB fabric and test 
 edge. These notes give what each neighbor must do for the block to work as specified. Port timing, the
 register map and the behavior at the pins are in *Conway-EGR interface*.
 
+Two releases are delivered. Release 1.0 holds the ``base`` and ``pfc`` layouts. Release 1.1 holds the same
+two revisions after the change ``share``, which closes review finding R13e (*Conway-EGR specification*,
+section Release 1.1): a packet's copies now share the read of cell 0 in the two cases where release 1.0
+read it twice. For an integrator, release 1.1 changes only the views (section Views handed over) and the
+scan chain lengths (section Test). The outline, pins, pin order, layers, grid, bumps, port budgets,
+registers and behavior at the pins are those of release 1.0.
+
 Clocks and resets
 =================
 
@@ -237,10 +244,23 @@ inverted output, so each chain inverts at every stage):
      - 964 or 965 each
      - 103
      - 9.7 us
+   * - ``base``, release 1.1
+     - 13,451
+     - 889 or 890 each
+     - 103
+     - 8.9 us
+   * - ``pfc``, release 1.1
+     - 14,559
+     - 963 or 964 each
+     - 103
+     - 9.6 us
 
 Each core chain takes a vertical strip of the die, runs up its west half and down its east half, and
 crosses each band of eight rows in turn. ``make check-scan`` writes the order of every chain, from
-``scan_in`` to ``scan_out``, to ``build/dft/scan/chains.txt`` (``build/egr_pfc/dft`` for ``pfc``).
+``scan_in`` to ``scan_out``, to ``build/dft/scan/chains.txt`` (``build/egr_pfc/dft`` for ``pfc``). Release
+1.1 removes eight flip-flops from one chain and moves runs of flip-flops between neighbouring chains at
+their south ends, so its chains are traced on the final layouts (``make REV=share check-scan`` and
+``make REV=pfc_share check-scan``, into ``build/egr_share/dft`` and ``build/egr_pfc_share/dft``).
 
 Clock tree as built
 ===================
@@ -268,6 +288,27 @@ ahead of the registers' mean on purpose):
 
 The clock-pin slew at TT is at most 48.7 ps (``base``) and 45.5 ps (``pfc``, run F12's build). The port budgets count
 from the arrival at the register nearest the mean, as the table of the constraints above gives.
+
+Release 1.1 keeps the tree of release 1.0 and removes eight of its sinks. On the final layouts of run
+records X1 and X2, the same check (``make REV=share check-clock``, ``REV=pfc_share`` alike) measured:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``base`` 1.1 insertion mean / max, skew
+     - ``pfc`` 1.1 insertion mean / max, skew
+   * - SS
+     - 257.6 / 282.8 ps, 61.1 ps
+     - 256.2 / 284.5 ps, 56.0 ps
+   * - TT
+     - 190.5 / 209.5 ps, 42.2 ps
+     - 190.4 / 215.2 ps, 42.5 ps
+   * - FF
+     - 153.0 / 170.5 ps, 33.9 ps
+     - 153.3 / 176.9 ps, 36.0 ps
+
+The clock-pin slew at TT is at most 48.7 ps (``base`` 1.1) and 45.4 ps (``pfc`` 1.1).
 
 Pins, layers and power
 ======================
@@ -308,11 +349,12 @@ Known limits
 * The macros have typical timing views only. Sign-off and the flow derate them by 10% (cell delay late
   1.10, early 0.90), against 5% on the standard cells; paths through them and the macros' power are
   estimates.
-* Review finding R13e stays open in the frozen RTL: a sibling copy in its first cycle as a candidate is
-  not waited for, which costs shared reads but neither order nor data (*Conway-EGR specification*,
-  section RTL freeze).
-* The ``pfc`` revision fills 50.7% of the core less the macros, over the 50% that the requirements give
-  after the drop; the outline was frozen with the base (run records A1 to A3 and P5).
+* In release 1.0, review finding R13e stays open: a sibling copy in its first cycle as a candidate is not
+  waited for, which costs shared reads but neither order nor data (*Conway-EGR specification*, section
+  RTL freeze). Release 1.1 closes it.
+* The ``pfc`` revision fills 50.7% of the core less the macros (50.65% in release 1.1), over the 50% that
+  the requirements give after the drop; the outline was frozen with the base (run records A1 to A3, P5
+  and X1).
 * The timing models are up to 18 ps pessimistic on fabric inputs through state-dependent cells at SS
   (section Checks of the views).
 
@@ -320,12 +362,16 @@ Views handed over
 =================
 
 Each revision is delivered with the views below, written from its finished layout by ``make views`` into
-``build/egr/views`` (``build/egr_pfc/views`` for ``pfc``). The first line of each text view names the make
-target and script that wrote it, and ``checksums.txt`` lists the SHA-256 of the GDS, the netlist and the
-parasitics. The text views are kept in ``views/egr`` and ``views/egr_pfc``, and sign-off's ``rebuilt``
-check holds them to the ones that ``make views`` writes from the layout it judges. The GDS, netlist and
-SPEF are too large to keep: ``make views`` (with ``REV=pfc`` for ``pfc``) writes them, and
-``checksums.txt`` in each folder gives the SHA-256 that the released build must match. The GDS is
+``build/egr/views`` (``build/egr_pfc/views`` for ``pfc``, and ``build/egr_share/views`` and
+``build/egr_pfc_share/views`` for release 1.1 with ``REV=share`` and ``REV=pfc_share``). The first line of
+each text view names the make target and script that wrote it, and ``checksums.txt`` lists the SHA-256 of
+the GDS, the netlist and the parasitics. The text views are kept in ``views/egr`` and ``views/egr_pfc``
+(release 1.0) and ``views/egr_share`` and ``views/egr_pfc_share`` (release 1.1), and sign-off's
+``rebuilt`` check holds them to the ones that ``make views`` writes from the layout it judges. The GDS,
+netlist and SPEF are too large to keep: ``make views`` with the revision's ``REV`` writes them, and
+``checksums.txt`` in each folder gives the SHA-256 that the released build must match. Release 1.1's LEF,
+pin order and pin table are equal to release 1.0's; its timing models, constraints, netlist, parasitics
+and GDS differ. The GDS is
 streamed without time stamps, so a rebuild gives the same bytes.
 
 .. list-table::
@@ -369,7 +415,7 @@ Constraints
 
 Sign-off counts every port budget from the clock arrival at the register nearest the registers' mean clock
 arrival. The timer takes that register's late arrival for setup and its early arrival for hold, and both
-move with the corner and the revision. In the views of ``views/egr`` and ``views/egr_pfc`` they are:
+move with the corner and the revision. In the views of ``views/egr`` and ``views/egr_pfc`` (release 1.0) they are:
 
 =========  ======  ==========================  ==========================
 Revision   Corner  ``clk`` mean, early, late   ``hclk`` mean, early, late
@@ -381,6 +427,19 @@ Revision   Corner  ``clk`` mean, early, late   ``hclk`` mean, early, late
 ``pfc``    TT      190.0, 175.2, 204.8 ps      96.6, 88.9, 104.4 ps
 ``pfc``    FF      153.4, 141.5, 165.2 ps      76.4, 70.4, 82.4 ps
 =========  ======  ==========================  ==========================
+
+In release 1.1 (``views/egr_share`` and ``views/egr_pfc_share``) they are:
+
+=============  ======  ==========================  ==========================
+Revision       Corner  ``clk`` mean, early, late   ``hclk`` mean, early, late
+=============  ======  ==========================  ==========================
+``base`` 1.1   SS      256.6, 233.6, 279.5 ps      120.6, 111.9, 129.6 ps
+``base`` 1.1   TT      190.2, 174.4, 206.1 ps      87.6, 81.1, 93.9 ps
+``base`` 1.1   FF      153.3, 140.8, 165.7 ps      68.8, 63.8, 73.7 ps
+``pfc`` 1.1    SS      255.0, 233.7, 276.3 ps      132.4, 121.6, 143.1 ps
+``pfc`` 1.1    TT      190.1, 175.2, 204.9 ps      96.6, 89.3, 104.0 ps
+``pfc`` 1.1    FF      153.5, 141.4, 165.5 ps      76.4, 70.4, 82.4 ps
+=============  ======  ==========================  ==========================
 
 The arrivals are timed in OpenROAD's timer on the views' parasitics, where sign-off's helper times them;
 the layout tool's timer put the mean 0.07 ps off at SS, which chose another register and moved every

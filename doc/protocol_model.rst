@@ -365,6 +365,41 @@ Map write before the counts are within the limits
   the case without limits. The write must wait until the counts, with the class's copies in flight, are
   within the limits.
 
+Release 1.1
+-----------
+
+The change ``share`` of release 1.1 reads the sibling's candidate bit of the current cycle (review
+finding R13e). Its RTL patch sets ``CANDIDATE_NOW`` in the copy of the pipeline model, so
+``SHARE_FROM_FIRST_CYCLE`` is set there too, and ``make REV=share model`` (``REV=pfc_share`` alike) runs
+the three models of that copy. The first row below is the release 1.0 rule under the wider check, which
+fails as R13e says, with the counterexample of section Results (first cycle as a candidate). The figures
+are those of commit 843ed54 on the build machine, beside a sign-off run; the failing run is on one thread,
+so that its counterexample is the shortest and its state count repeats.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - States
+     - Seconds
+   * - ``model/murphi/run.sh egr_pipeline SHARE_FROM_FIRST_CYCLE=true``, release 1.0 rule, one thread
+     - copies parted before the share wait ran out
+     - 1,516
+     - 0
+   * - ``make REV=share model``, message model
+     - no error, no deadlock
+     - 2,354,608
+     - 70
+   * - ``make REV=share model``, pipeline, ``CANDIDATE_NOW``
+     - no error, no deadlock
+     - 3,124,392
+     - 117
+   * - ``make REV=share model``, ``pfc``
+     - no error, no deadlock
+     - 2,293,668
+     - 68
+
 What the models leave out
 -------------------------
 

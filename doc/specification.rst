@@ -208,7 +208,7 @@ Lockstep of sibling copies
 
 A port's candidate is its started context, or, when the port carries no started packet, its oldest
 unstarted context. Only a candidate can be eligible. Candidate c is held while a sibling s stands at the
-same next cell, s was its own port's candidate in the previous cycle, s's port has no credit, and
+same next cell, s is its own port's candidate in the same cycle, s's port has no credit, and
 wait(c) < ``SHARE_WAIT``. The counter wait(c) is 8 bits wide and saturates. It counts the cycles in which
 c is its port's candidate and this rule holds it, and it clears when c issues a cell. ``SHARE_WAIT`` is
 the register field CONFIG[7:0], 64 after reset, and 0 turns every wait off. A sibling that is not its
@@ -227,9 +227,16 @@ issues alone and moves ahead. A port whose MAC stops for longer than ``SHARE_WAI
 behind its siblings until its ring drains, and its cells are read twice meanwhile. The figure holds only
 for undisturbed traffic.
 
-The hold term reads the registered candidate bit of the previous cycle, so the start-order logic does not
-sit in series with the sibling compare inside the one-cycle loop. The hold affects only how often reads
-are shared, never which cells a port receives or their order, so a one-cycle-old bit is safe.
+A sibling head is its port's candidate whenever that port carries no started packet, so the hold term of
+a head reads the sibling port's started-context register, which the loop already has, and not the start
+order. That logic does not sit in series with the sibling compare inside the one-cycle loop. The hold
+affects only how often reads are shared, never which cells a port receives or their order.
+
+Release 1.0 read a registered candidate bit of the previous cycle instead (review finding R13e). A sibling
+in its first cycle as a candidate was then not waited for, so a packet whose copies became candidates in
+the cycle after the previous packet's last read, or whose last copy was opened one cycle after the others,
+could read cell 0 alone on a port that already had a credit and again on the others. Release 1.1 changes
+the term (section Release 1.1).
 
 Lockstep cannot deadlock. The wait is bounded by ``SHARE_WAIT``, and it counts only cycles in which c
 is a candidate, so c goes on alone after at most 255 such cycles. Apart from that bound, the credit that
@@ -639,10 +646,9 @@ settings of commit 8eae5fd, which name both resets. The outline of section Size 
 it: die 209.52 x 104.76 um, core 207.36 x 102.60 um, long side west to east. A later change to the base
 RTL needs a reason from a report, a review finding or a failing test, and enters the design review table.
 
-Review finding R13e stays open as a known weakness of the frozen RTL. A sibling in its first cycle as a
-candidate is not waited for, so a packet whose copies become candidates in the cycle after the previous
-packet's last read can read cell 0 alone on a port that already has a credit. It costs shared reads, not
-order or data, and the multicast run's figure is not affected.
+Review finding R13e is a known weakness of the frozen RTL and of release 1.0. Release 1.1 fixes it by a
+change made on the routed layouts, with the frozen RTL and scripts kept as they are (section Release
+1.1).
 
 The pfc revision
 ================
@@ -855,3 +861,58 @@ review is named by it.
 
 The protocol model checks the start rule, the limits and class map changes at message level (section
 `pfc configuration`_).
+
+Release 1.1
+===========
+
+Release 1.1 changes one term of the lockstep hold (section `Lockstep of sibling copies`_) in both
+revisions, as a late change on the routed release 1.0 layouts. The change is named ``share``. A head now
+waits for a sibling head whose port carries no started packet in the same cycle, from the sibling's first
+cycle as head, which is also the cycle in which the copies are armed. The candidate registers of the
+previous cycle (``head_candidate_q``, one for each port) are removed. No register, port, pin or timing
+budget is added.
+
+Sources. The frozen RTL, bench, models and scripts stay as they are, so that make rebuilds both 1.0
+layouts exactly. The change is a set of patches in ``eco/share``, one RTL and model patch and one bench
+patch for each revision, because the ``pfc`` patch rewrote the lines around the hold. ``make REV=share``
+and ``make REV=pfc_share`` apply them to a copy of the sources, after the ``pfc`` patches for the second.
+The pipeline model in that copy takes the sibling's candidate bit from the current cycle
+(``CANDIDATE_NOW``).
+
+Layout. The change runs as stages after the 1.0 finish stage of each revision, each saving its database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Stage
+     - Work
+   * - synth
+     - synthesis of the changed RTL with the frozen settings, the netlist that sign-off's ``equiv``
+       compares with
+   * - patch
+     - on the 1.0 final database: each candidate register is removed, and the gates that read it read a
+       new inverter of the port's started-context register, placed beside that register; gates that fed
+       only the removed registers are removed; the scan chain through them is closed, and runs of
+       flip-flops move between neighbouring chains at their south ends until the core chains differ by
+       one at most; the patched netlist is proved equal to the synthesized one (``make equiv-patch``)
+   * - eco-place
+     - new cells legalized with every start cell locked
+   * - eco-route
+     - the changed nets lose their wires and are routed again, globally and in detail, around the wires
+       that stand
+   * - eco
+     - setup at SS and hold at FF repaired by sizing and buffering alone; a start cell keeps a larger
+       size only where that fits where it stands, and no start cell moves
+   * - finish
+     - the 1.0 finish stage: fillers, final views and GDS
+
+The base's 15 core scan chains then hold 889 or 890 flip-flops and the ``pfc`` revision's 963 or 964,
+against 890 or 891 and 964 or 965 in release 1.0.
+
+Tests. Two bench cases count the reads of cell 0. ``share_after_last`` builds the copies that become
+candidates in the cycle after the previous packet's last read, with one port still holding a credit.
+``share_first_cycle`` opens two copies one cycle apart on idle ports, one with credits and one without.
+Each port without a credit gets it back within ``SHARE_WAIT``, so cell 0 must be read once. Both cases
+fail on the 1.0 RTL and pass on 1.1 in each revision (``make share-cases``).
+

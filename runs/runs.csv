@@ -32,3 +32,7 @@ P5,pfc 68e6c33 with the eco stage of ee87012,eco,48,49919,8.3,0,7.0,0,0,9185,"A1
 F12,pfc 68e6c33 at f87f631,sign-off,48,49919,14.8,0,6.0,0,0,10856,"make REV=pfc signoff SIGNOFF_ARGS=--record on the P5 build: SIGNOFF PASS egr_pfc (30 passed); IR 1.26% / 1.32%, 132.6 mW; revision match pass; own floorplan check fails on utilization 50.70% (pending)"
 F13,254bce5 at e7d9ffd,sign-off,48,45353,32.2,0,8.2,0,0,9918,"release run R2 from a clean clone of e7d9ffd: make signoff SIGNOFF_ARGS=--release; SIGNOFF PASS egr (30 passed, views rebuilt equal, record met); own checks pass"
 F14,pfc 68e6c33 at e7d9ffd,sign-off,48,49919,14.8,0,6.0,0,0,10856,"release run R2: make REV=pfc signoff SIGNOFF_ARGS=--release; SIGNOFF PASS egr_pfc (31 passed, frozen, views rebuilt equal, record met)"
+X1,share 843ed54 on 254bce5's layout,eco,48,,24.2,0,8.6,0,0,,"change share on the routed base of release 1.0 (run record X1): 8 registers and 9 gates removed, 8 inverters and 18 hold buffers added, 1 start cell resized in place, 0 moved; pick loop +24.3 to +24.2 ps at SS; 81 and 38 nets routed again, overflow 0, router 0 violations; utilization 46.04 %"
+X2,pfc_share 843ed54 on 68e6c33's layout,eco,48,49923,5.3,0,7.5,0,0,,"change share on the routed pfc of release 1.0 (run record X1): 8 registers and 20 gates removed, 8 inverters and 28 cells added, 6 start cells resized in place, 0 moved; pick loop +8.3 to +8.4 ps, worst SS setup +8.3 to +5.3 ps; overflow 0, router 0 violations; utilization 50.65 %"
+F15,share 88ac33c,sign-off,48,,32.2,0,8.0,0,0,9916,"make REV=share signoff SIGNOFF_ARGS=--record on the X1 layout: figures written to runs/signoff.csv (132.5 mW); the machine stopped during the own checks and the report with the verdict was lost; --only equiv passed on the same layout"
+F16,pfc_share 843ed54,sign-off,48,49923,15.3,0,6.1,0,0,10854,"make REV=pfc_share signoff SIGNOFF_ARGS=--record on the X2 layout: SIGNOFF FAIL egr_pfc_share, 29 passed, equiv failed on 5 undecided registers (the pause expiry count; tool row in signoff/pending, make equiv-final stands in); frozen 36 added, 28 removed, 6 resized, 0 moved; own checks: utilization 50.65 % and the TT constraint views fail (pending)"

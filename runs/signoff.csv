@@ -38,3 +38,42 @@ egr_pfc,setup_slack_ns,0.014829
 egr_pfc,synth_cells,50130
 egr_pfc,timed_endpoints,80637
 egr_pfc,wire_length_um,671835
+egr_pfc_share,bench_cells_out_per_kcycle,1000
+egr_pfc_share,bench_multicast_reads_per_kcell,125
+egr_pfc_share,bench_pfc_fifth_pair_cells_per_kcycle,96
+egr_pfc_share,bench_pfc_lossless_cells_per_kcycle,711
+egr_pfc_share,bench_pfc_pause_q1_cycles,18
+egr_pfc_share,bench_pfc_pause_q2_cycles,30
+egr_pfc_share,bench_pfc_paused_min_port_cells_per_kcycle,82
+egr_pfc_share,bench_reads_per_kcycle,1000
+egr_pfc_share,bench_return_to_out_cycles,5
+egr_pfc_share,cell_area_um2,10854.1
+egr_pfc_share,core_area_um2,21275.1
+egr_pfc_share,die_area_um2,21949.3
+egr_pfc_share,excepted_endpoints,651
+egr_pfc_share,exceptions,14
+egr_pfc_share,hold_slack_ns,0.006099
+egr_pfc_share,max_delays_ns,15.706
+egr_pfc_share,period_ns,0.853
+egr_pfc_share,power_mw,132.615
+egr_pfc_share,setup_slack_ns,0.015323
+egr_pfc_share,synth_cells,50118
+egr_pfc_share,timed_endpoints,80597
+egr_pfc_share,wire_length_um,672062
+egr_share,bench_cells_out_per_kcycle,996
+egr_share,bench_multicast_reads_per_kcell,125
+egr_share,bench_reads_per_kcycle,1000
+egr_share,bench_return_to_out_cycles,5
+egr_share,cell_area_um2,9915.7
+egr_share,core_area_um2,21275.1
+egr_share,die_area_um2,21949.3
+egr_share,excepted_endpoints,660
+egr_share,exceptions,14
+egr_share,hold_slack_ns,0.008002
+egr_share,max_delays_ns,15.706
+egr_share,period_ns,0.853
+egr_share,power_mw,132.467
+egr_share,setup_slack_ns,0.032175
+egr_share,synth_cells,45240
+egr_share,timed_endpoints,74883
+egr_share,wire_length_um,612160
