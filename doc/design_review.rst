@@ -156,10 +156,12 @@ change. The review's own findings on the change are R13a to R13c.
      - medium
      - Closed in release 1.1 by the change ``share`` (section Third review, release 1.1). A head waits
        for a sibling head whose port carries no started packet in the same cycle, from the sibling's first
-       cycle as head. Release 1.0 keeps the weakness. The multicast run is not affected, because every
-       port has run out of credits when a packet starts there.
+       cycle as head. Release 1.0 keeps the weakness, and so does the released ``pfc`` revision, whose
+       changed layout is not signed off (sign-off's ``equiv`` leaves 5 registers undecided; run record
+       X1). The multicast run is not affected, because every port has run out of credits when a packet
+       starts there.
      - pipeline model with ``CANDIDATE_NOW``; bench cases ``share_after_last`` and ``share_first_cycle``,
-       which fail on the 1.0 RTL and pass on 1.1; run record X1; runs F15 and F16
+       which fail on the 1.0 RTL and pass on 1.1; run record X1; runs F16, F17 and F18 (release run R3)
 
 
 Second review of the plan
@@ -376,7 +378,7 @@ was fixed. The last column names the bench case or run that covers each finding.
      - Every start cell stays locked. A resized start cell keeps its size only where the larger cell fits
        where it stands, and otherwise gets its old master back. Each removed start cell and the eight
        removed clock sinks are listed under ``except`` by name.
-     - ``[frozen]`` placement and clock_tree in runs F15 and F16 (0 cells moved)
+     - ``[frozen]`` placement and clock_tree in runs F16, F17 and F18 (0 cells moved in both revisions)
    * - E3
      - A bit from next-state values misses the copy allocator's open. Mask {1, 6} on idle ports, port 1
        with credits and port 6 without, copies opened in T-1 and T: in T+1, port 6's first cycle as a

@@ -7,12 +7,14 @@ queue manager and buffer manager on its north edge, and the AHB fabric and test 
 edge. These notes give what each neighbor must do for the block to work as specified. Port timing, the
 register map and the behavior at the pins are in *Conway-EGR interface*.
 
-Two releases are delivered. Release 1.0 holds the ``base`` and ``pfc`` layouts. Release 1.1 holds the same
-two revisions after the change ``share``, which closes review finding R13e (*Conway-EGR specification*,
+Two releases are delivered. Release 1.0 holds the ``base`` and ``pfc`` layouts. Release 1.1 holds the
+``base`` layout after the change ``share``, which closes review finding R13e (*Conway-EGR specification*,
 section Release 1.1): a packet's copies now share the read of cell 0 in the two cases where release 1.0
-read it twice. For an integrator, release 1.1 changes only the views (section Views handed over) and the
-scan chain lengths (section Test). The outline, pins, pin order, layers, grid, bumps, port budgets,
-registers and behavior at the pins are those of release 1.0.
+read it twice. The same change on the ``pfc`` layout is built and its views are written, but it is not
+signed off (section Known limits), so the ``pfc`` revision's release stays 1.0. For an integrator,
+release 1.1 changes only the views (section Views handed over) and the scan chain lengths (section
+Test). The outline, pins, pin order, layers, grid, bumps, port budgets, registers and behavior at the
+pins are those of release 1.0.
 
 Clocks and resets
 =================
@@ -351,8 +353,15 @@ Known limits
   estimates.
 * In release 1.0, review finding R13e stays open: a sibling copy in its first cycle as a candidate is not
   waited for, which costs shared reads but neither order nor data (*Conway-EGR specification*, section
-  RTL freeze). Release 1.1 closes it.
-* The ``pfc`` revision fills 50.7% of the core less the macros (50.65% in release 1.1), over the 50% that
+  RTL freeze). Release 1.1 closes it in the base revision.
+* The ``pfc`` layout with the change ``share`` is not signed off: sign-off's equivalence check leaves 5 of
+  its 14,559 registers undecided (the pause expiry count), which the project's own equivalence check
+  proves (*Conway-EGR specification*, section Release 1.1; run record X1). Use the ``pfc`` views of
+  release 1.0.
+* The constraint views of release 1.1 at TT count the ``clk`` port budgets from another register near the
+  mean clock arrival than sign-off does, so those budgets lie 1.1 to 1.4 ps from sign-off's TT figures
+  (runs F16 and F17). The SS and FF views agree with sign-off within 1 ps.
+* The ``pfc`` revision fills 50.7% of the core less the macros (50.65% with the change), over the 50% that
   the requirements give after the drop; the outline was frozen with the base (run records A1 to A3, P5
   and X1).
 * The timing models are up to 18 ps pessimistic on fabric inputs through state-dependent cells at SS

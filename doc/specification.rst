@@ -916,3 +916,12 @@ candidates in the cycle after the previous packet's last read, with one port sti
 Each port without a credit gets it back within ``SHARE_WAIT``, so cell 0 must be read once. Both cases
 fail on the 1.0 RTL and pass on 1.1 in each revision (``make share-cases``).
 
+
+Sign-off. Sign-off judges each changed layout with the locked limits, with pins, pin order, outline,
+placement and clock tree frozen on the release 1.0 layout of its revision and each removed start cell
+excepted by name, and compares its final netlist with the synthesized netlist of the changed RTL. The
+base layout passes, and is release 1.1. The ``pfc`` layout passes every check but that comparison, which
+leaves undecided the five registers of the pause expiry count: the layout keeps that logic from the
+release 1.0 synthesis, and the new synthesis builds it anew. The project's equivalence checker proves the
+two netlists equal (``make REV=pfc_share equiv-final``), but only a sign-off pass releases a layout, so
+the ``pfc`` revision's release stays 1.0 and the item stays open.

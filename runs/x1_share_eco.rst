@@ -166,7 +166,8 @@ the build of commit 843ed54 has the same final GDS and netlist, byte for byte). 
 wrote its figures to ``runs/signoff.csv`` (setup +32.2 ps and hold +8.0 ps, 132.5 mW). The machine then
 stopped during the project's own checks, and the build folder, with the report that held the verdict,
 was lost; F15's verdict is therefore not known. ``signoff run signoff/egr_share.toml --only equiv`` on
-the X1 layout passed (6 of 6 items). The release run signs the same layout off again.
+the X1 layout passed (6 of 6 items). Release run R3 signed the same layout off again (run F17, SIGNOFF
+PASS egr_share with the release bars).
 
 F16, ``pfc``. ``make REV=pfc_share signoff SIGNOFF_ARGS=--record`` on the X2 layout, commit 843ed54:
 
@@ -208,4 +209,4 @@ RTL and the final netlist; SLVT share 23.76 %; clock tree (SS insertion 256.2 / 
 TT clock-pin slew 45.4 ps); the LEF, Liberty and netlist view checks; each with its bad case. Two failed:
 the floorplan check on the utilization (50.65 %, as in release 1.0, pending) and the constraint views at
 TT, where the views count the ``clk`` port budgets from another register than sign-off's and lie 1.1 ps
-from its slacks, over the check's 1.0 ps (``signoff/pending``, row ``pfc_share_views_sdc``).
+from its slacks, over the check's 1.0 ps (``signoff/pending``, row ``share_views_sdc``, which the base shares: release run R3).
