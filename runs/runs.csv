@@ -37,3 +37,4 @@ X2,pfc_share 843ed54 on 68e6c33's layout,eco,48,49923,5.3,0,7.5,0,0,,"change sha
 F15,share 88ac33c,sign-off,48,,32.2,0,8.0,0,0,9916,"make REV=share signoff SIGNOFF_ARGS=--record on the X1 layout: figures written to runs/signoff.csv (132.5 mW); the machine stopped during the own checks and the report with the verdict was lost; --only equiv passed on the same layout"
 F16,pfc_share 843ed54,sign-off,48,49923,15.3,0,6.1,0,0,10854,"make REV=pfc_share signoff SIGNOFF_ARGS=--record on the X2 layout: SIGNOFF FAIL egr_pfc_share, 29 passed, equiv failed on 5 undecided registers (the pause expiry count; tool row in signoff/pending, make equiv-final stands in); frozen 36 added, 28 removed, 6 resized, 0 moved; own checks: utilization 50.65 % and the TT constraint views fail (pending)"
 F17,share e3a2e32,sign-off,48,45055,32.2,0,8.0,0,0,9916,"release run R3 from a clean clone of e3a2e32: make REV=share signoff SIGNOFF_ARGS=--release; SIGNOFF PASS egr_share (30 passed, frozen 26 added, 17 removed, 1 resized, 0 moved; views rebuilt equal; record met; lock not applicable outside the project's folder); own checks pass but the TT constraint views (1.2 to 1.4 ps from sign-off, pending)"
+F18,pfc_share e3a2e32,sign-off,48,49923,15.3,0,6.1,0,0,10854,"release run R3: make REV=pfc_share signoff SIGNOFF_ARGS=--release; SIGNOFF FAIL egr_pfc_share, 29 passed, equiv open (tool row: 5 undecided expiry-count registers), which the release bars do not admit; figures as F16, record met; the pfc release stays 1.0"
