@@ -42,7 +42,7 @@ F17, base
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   (lock: not applicable, see above)
    PASS  rebuilt      13 of 13 items passed, 5 s
    N/A   antenna      the kit has no antenna rules
    PASS  placement    4 of 4 items passed, 56 s
@@ -103,7 +103,6 @@ F18, pfc
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  rebuilt      13 of 13 items passed, 5 s
    PASS  frozen       6 of 6 items passed, 377 s
    ERROR equiv        5 of 6 items passed, 452 s
