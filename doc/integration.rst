@@ -30,7 +30,8 @@ Clocks and resets
        most 350 ps of insertion delay and 80 ps of skew at every corner. The packet buffer and MAC buses
        cross unretimed, so those neighbors must be balanced to the same insertion delay.
    * - ``hclk``
-     - 2.5 ns (400 MHz), asynchronous to ``clk``, running during reset.
+     - 2.5 ns (400 MHz), asynchronous to ``clk``, running during reset. It may stop only while no transfer
+       is in its data phase.
    * - ``rst_n``
      - Active low, asserted asynchronously, held low for at least 16 ``clk`` cycles. It is part of the
        slice reset, which also resets the MAC side, the queue manager and the buffer manager.
@@ -97,10 +98,14 @@ Queue manager
   does not check this.
 * It sends a group only after software has written that group's word.
 
-In the ``pfc`` revision, copies of a paused pair (port and lossless class) keep their read contexts, and
-intake stops only when no context is free. A copy sent before its class was paused is held too, so no
-reaction time of the queue manager can bound the contexts that a pause holds. The queue manager instead
-limits the lossless copies that it has sent and whose handle the block has not yet released:
+A port whose MAC stops returning credits keeps its copies in their contexts, and once all 48 are open,
+intake stops for every port. A queue manager that must keep ports apart limits the copies in flight of
+each port.
+
+In the ``pfc`` revision, copies of a paused pair (port and lossless class) keep their read contexts in
+the same way. A copy sent before its class was paused is held too, so no reaction time of the queue
+manager can bound the contexts that a pause holds. The queue manager instead limits the lossless copies
+that it has sent and whose handle the block has not yet released:
 
 * at most 6 for each pair, and
 * at most ``CONTEXTS`` - 16 in all, which is 32 at ``CONTEXTS`` = 48.

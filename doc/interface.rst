@@ -174,8 +174,8 @@ cycles. The rules are these.
    ``rel_valid`` is high for it exactly two cycles after the cycle in which the end cell of its last copy is at the ``cout`` pins.
    With an empty mask or ``ncells`` = 0, it is released without any read or cell, at a time that the
    order rules below leave free.
-#. A cell that is next in order on its port, returned with no other traffic, is at the ``cout`` pins 5
-   cycles after its return (at most 6). With unicast traffic on all ports, credits returned as each cell
+#. A cell that is next in order on its port, returned with no other traffic, is at the ``cout`` pins
+   exactly 5 cycles after its return. With unicast traffic on all ports, credits returned as each cell
    arrives and read latencies of 16 to 96 cycles, at least 990 reads and 990 cells leave per 1,000
    cycles, measured over 4,000 cycles after warm-up.
 #. The output pick is a round robin over the ports, so a cell that is next in order on its port is at
@@ -237,8 +237,10 @@ Ordering and collisions
    * - ``pfc``: pause event with q > 0 for a paused pair
      - The resume time is loaded again, so the pause ends 12q cycles after this event, earlier or later
        than before.
-   * - ``pfc``: load and expiry of one pair in one cycle
-     - The load wins. The pause lasts 12q cycles from this event, and EXPIRE_COUNT does not count.
+   * - ``pfc``: pause event and expiry of one pair in one cycle (for example a resume in cycle C + 12q
+       after a pause event in cycle C)
+     - The event wins. A load pauses the pair for 12q cycles from this event, and a resume ends the
+       pause. RESUME_COUNT counts a resume, and EXPIRE_COUNT does not count.
    * - ``pfc``: resume of a pair that is not paused
      - No effect but RESUME_COUNT.
 
@@ -402,10 +404,10 @@ may be one edge later when ``rst_n`` changes close to an edge.
        ``hclk`` edges after edge A+2
      - normal from 2 to 3 ``hclk`` edges after edge B+2, STATUS.READY 0 until the clear ends
 
-Packets not finished at edge A+2 are dropped, and their handles are never released. Cells and releases
-sampled up to edge A+3 are real. A transfer waiting when the reset starts ends with ERROR, and the next
-transfer is executed exactly once. After the reset, BAD_TAG_COUNT and ERRORS.BAD_TAG can already record
-returns of reads issued before it.
+A packet whose last end cell is at the ``cout`` pins by cycle A+1 is released in cycle A+3. Later packets
+are dropped, and their handles are never released. Cells and releases sampled up to edge A+3 are real. A
+transfer waiting when the reset starts ends with ERROR, and the next transfer is executed exactly once.
+After the reset, BAD_TAG_COUNT and ERRORS.BAD_TAG can already record returns of reads issued before it.
 
 In ``pfc``, a core reset also ends every pause and clears CLASS_MAP and the ``pfc`` counters, so traffic
 starts again with every class lossy. Pause events are ignored while ``crd_*`` is.

@@ -154,11 +154,14 @@ The testbench prints these figures, and the sign-off limits hold the first three
      - at least 990
    * - ``return_to_out_cycles``
      - one cell, next in order, no contention
-     - 5 (at most 6)
+     - at most 6
    * - ``multicast_reads_per_kcell``
      - 8-copy multicast, each MAC draining one cell per 12 cycles (50 Gb/s) and returning a credit per
        drained cell
      - at most 130
+
+The pipeline gives ``return_to_out_cycles`` exactly 5 cycles (section `Read return to cell out`_), against
+the limit of 6.
 
 One read serves all eight copies of a cell when the copies stay in step, which gives 125 reads per 1,000
 cells out (section Lockstep of sibling copies). The bound of 130 leaves 5 reads per 1,000 cells for the
@@ -210,10 +213,10 @@ A port's candidate is its started context, or, when the port carries no started 
 unstarted context. Only a candidate can be eligible. Candidate c is held while a sibling s stands at the
 same next cell, s is its own port's candidate in the same cycle, s's port has no credit, and
 wait(c) < ``SHARE_WAIT``. The counter wait(c) is 8 bits wide and saturates. It counts the cycles in which
-c is its port's candidate and this rule holds it, and it clears when c issues a cell. ``SHARE_WAIT`` is
-the register field CONFIG[7:0], 64 after reset, and 0 turns every wait off. A sibling that is not its
-port's candidate (its port still carries an earlier packet, or an older unstarted context waits there)
-is never waited for.
+c is its port's candidate, is armed, has a credit and a free reorder entry, and this rule holds it. It
+clears when c issues a cell. ``SHARE_WAIT`` is the register field CONFIG[7:0], 64 after reset, and 0
+turns every wait off. A sibling that is not its port's candidate (its port still carries an earlier
+packet, or an older unstarted context waits there) is never waited for.
 
 Without lockstep, shared reads end as soon as the ports run on credits, which is the steady state at a
 speedup of 1.5. Credits then come back to the eight ports in different cycles, each pick finds one
@@ -238,14 +241,14 @@ the cycle after the previous packet's last read, or whose last copy was opened o
 could read cell 0 alone on a port that already had a credit and again on the others. Release 1.1 changes
 the term (section Release 1.1).
 
-Lockstep cannot deadlock. The wait is bounded by ``SHARE_WAIT``, and it counts only cycles in which c
-is a candidate, so c goes on alone after at most 255 such cycles. Apart from that bound, the credit that
-the sibling lacks comes back from cells already issued to the sibling's port. Those cells are in that
-port's ring or at the MAC. Ring heads are filled by read returns, which have no backpressure, and are
-sent by the output pick, which does not depend on the scheduler. Copies at one next cell are either all
-started or all unstarted, and descriptor order is the same on every port, so candidates of different
-packets cannot wait on each other. Two siblings cannot hold each other, because a held copy has a credit
-of its own while the copy it waits for has none.
+Lockstep cannot deadlock. The wait is bounded by ``SHARE_WAIT``, and it counts only cycles in which
+nothing but this rule holds c, so c goes on alone after at most 255 such cycles. Apart from that bound,
+the credit that the sibling lacks comes back from cells already issued to the sibling's port. Those
+cells are in that port's ring or at the MAC. Ring heads are filled by read returns, which have no
+backpressure, and are sent by the output pick, which does not depend on the scheduler. Copies at one
+next cell are either all started or all unstarted, and descriptor order is the same on every port, so
+candidates of different packets cannot wait on each other. Two siblings cannot hold each other, because
+a held copy has a credit of its own while the copy it waits for has none.
 
 Pick loop timing
 ----------------
@@ -696,8 +699,8 @@ cycles.
 * An event with q > 0 sets the pair's state bit and stores the count plus 12q as its resume time. An
   event for a paused pair does the same (a refresh), so a smaller q shortens the pause.
 * An event with q = 0 clears the state bit (a resume).
-* A paused pair whose resume time equals the count expires: its state bit clears. A load wins over an
-  expiry in the same cycle.
+* A paused pair whose resume time equals the count expires: its state bit clears. An event for the pair
+  (a load or a resume) wins over an expiry in the same cycle, and the expiry is not counted.
 
 A pause therefore lasts exactly 12q cycles from the load: 12 for q = 1, 24 for q = 2 and 786,420 for
 0xFFFF. The count wraps after 2^20 = 1,048,576 cycles, more than the longest pause, so a paused pair
