@@ -86,6 +86,9 @@ set_output_delay {*}$fabric -max $fabric_budget [get_ports {scan_out[15]}]
 # the handshake's crossing bound of one core period would leave nothing of its 4 ns budget, so those paths are
 # bounded by one shift period instead: the tester holds scan_en for whole shift cycles of both clocks.
 set_max_delay $hclk_period -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks hclk]
+# Their hold is checked from the fabric clock's edge, because the handshake's hold false path below removes
+# the core clock's launch.
+set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
 
 # register access handshake, bounded as in the functional mode
 # fabric to core: ra_write, ra_addr and ra_wdata are held while ra_req crosses two synchronizer flops, so one core period bounds their skew
