@@ -32,6 +32,8 @@ DESIGN = design_share.json
 PATCHES ?= eco/share/base_rtl.patch eco/share/base_tb.patch
 BEFORE_PATCHES = eco/share/base_tb.patch
 START_REV = base
+CHANGE = share
+CHANGE_CASES = share_after_last share_first_cycle
 OWN_CHECKS = check-floorplan check-scan check-reset check-slvt check-clock equiv-final views-check
 else ifeq ($(REV),pfc_share)
 B ?= build/egr_pfc_share
@@ -44,17 +46,52 @@ DESIGN = design_pfc_share.json
 PATCHES ?= eco/pfc/rtl.patch eco/pfc/tb.patch eco/share/pfc_rtl.patch eco/share/pfc_tb.patch
 BEFORE_PATCHES = eco/pfc/rtl.patch eco/pfc/tb.patch eco/share/pfc_tb.patch
 START_REV = pfc
+CHANGE = share
+CHANGE_CASES = share_after_last share_first_cycle
+MATCH_BASE = build/egr_share
+FLOORPLAN_ARGS = --utilization-max 50
+OWN_CHECKS = check-floorplan check-scan check-reset check-slvt check-clock equiv-final revision-match views-check
+else ifeq ($(REV),ahb)
+B ?= build/egr_ahb
+SIGNOFF_CONFIG ?= signoff/egr_ahb.toml
+SRC = $(B)/src
+RTL_FILES ?= $(SRC)/rtl/egr_pkg.sv $(filter-out $(SRC)/rtl/egr_pkg.sv,$(sort $(shell find $(SRC)/rtl -name '*.sv')))
+SOURCES = src
+DFT = $(B)/dft
+DESIGN = design_ahb.json
+PATCHES ?= eco/share/base_rtl.patch eco/share/base_tb.patch eco/ahb/rtl.patch eco/ahb/base_tb.patch
+BEFORE_PATCHES = eco/share/base_rtl.patch eco/share/base_tb.patch eco/ahb/base_tb.patch
+START_REV = share
+CHANGE = ahb
+CHANGE_CASES = ahb_reset_wait
+OWN_CHECKS = check-floorplan check-scan check-reset check-slvt check-clock equiv-final views-check
+else ifeq ($(REV),pfc_ahb)
+B ?= build/egr_pfc_ahb
+SIGNOFF_CONFIG ?= signoff/egr_pfc_ahb.toml
+SRC = $(B)/src
+RTL_FILES ?= $(SRC)/rtl/egr_pkg.sv $(filter-out $(SRC)/rtl/egr_pkg.sv,$(sort $(shell find $(SRC)/rtl -name '*.sv')))
+SOURCES = src
+DFT = $(B)/dft
+DESIGN = design_pfc_ahb.json
+PATCHES ?= eco/pfc/rtl.patch eco/pfc/tb.patch eco/share/pfc_rtl.patch eco/share/pfc_tb.patch eco/ahb/rtl.patch \
+  eco/ahb/pfc_tb.patch
+BEFORE_PATCHES = eco/pfc/rtl.patch eco/pfc/tb.patch eco/share/pfc_rtl.patch eco/share/pfc_tb.patch eco/ahb/pfc_tb.patch
+START_REV = pfc_share
+CHANGE = ahb
+CHANGE_CASES = ahb_reset_wait
+MATCH_BASE = build/egr_ahb
 FLOORPLAN_ARGS = --utilization-max 50
 OWN_CHECKS = check-floorplan check-scan check-reset check-slvt check-clock equiv-final revision-match views-check
 else
-$(error REV is base, pfc, share or pfc_share, not $(REV))
+$(error REV is base, pfc, share, pfc_share, ahb or pfc_ahb, not $(REV))
 endif
 
-# The share revisions are a functional change made on the routed layouts of base and pfc: their stages
-# start from that revision's final database.
+# A change (share, then ahb) is made on the routed layout of the revision before it: its stages start from
+# that revision's final database.
 ifdef START_REV
 START = $(if $(filter base,$(START_REV)),build/egr,build/egr_$(START_REV))
 endif
+MATCH_BASE ?= build/egr
 
 SDC_FUNC = constraints/egr_func.sdc
 SDC_FILES = $(sort $(wildcard constraints/*.sdc))
@@ -125,21 +162,23 @@ else
 start:
 	$(MAKE) --no-print-directory REV=$(START_REV) finish
 
+# The netlist patch is the change's own script, and the later stages are the share change's, which fit any
+# change.
 ECO_SCRIPTS = eco/share/procs.tcl flow/scan.tcl $(FLOW_SHARED)
-ECO_STAGE = EGR_START=$(START) $(PNR_SCRIPT) -log $(B)/logs/$(1).log eco/share/$(2).tcl > /dev/null
+ECO_STAGE = EGR_START=$(START) $(PNR_SCRIPT) -log $(B)/logs/$(1).log $(2) > /dev/null
 
 # $(1) target, $(2) script, $(3) target before, $(4) its output, $(5) outputs
 define eco_layout
 $(1): $(3) | $(B)/logs
-	$$(call staged,$(1),$(5),$(4) eco/share/$(2).tcl $(ECO_SCRIPTS) $(SDC_FILES),$$(call ECO_STAGE,$(1),$(2)))
+	$$(call staged,$(1),$(5),$(4) $(2) $(ECO_SCRIPTS) $(SDC_FILES),$$(call ECO_STAGE,$(1),$(2)))
 endef
 
-$(eval $(call eco_layout,patch,patch,start synth,$(START)/6_final.odb,\
+$(eval $(call eco_layout,patch,eco/$(CHANGE)/patch.tcl,start synth,$(START)/6_final.odb,\
   $(B)/5_patch.odb $(B)/5_patch.v $(B)/5_patch_removed.txt $(B)/5_patch_nets.txt))
-$(eval $(call eco_layout,eco-place,place,patch,$(B)/5_patch.odb $(B)/5_patch_added.txt,$(B)/5_patch_place.odb))
-$(eval $(call eco_layout,eco-route,route,eco-place,$(B)/5_patch_place.odb $(B)/5_patch_nets.txt,\
+$(eval $(call eco_layout,eco-place,eco/share/place.tcl,patch,$(B)/5_patch.odb $(B)/5_patch_added.txt,$(B)/5_patch_place.odb))
+$(eval $(call eco_layout,eco-route,eco/share/route.tcl,eco-place,$(B)/5_patch_place.odb $(B)/5_patch_nets.txt,\
   $(B)/5_route.odb $(B)/5_route.spef))
-$(eval $(call eco_layout,eco,repair,eco-route,$(B)/5_route.odb $(B)/5_route.spef,$(B)/5_eco.odb))
+$(eval $(call eco_layout,eco,eco/share/repair.tcl,eco-route,$(B)/5_route.odb $(B)/5_route.spef,$(B)/5_eco.odb))
 
 # the pick loop and the worst setup and hold of the start revision's final layout and of the change's, timed
 # alike (eco/share/final_timing.tcl), into $(B)/logs/timing_start.log and timing_final.log
@@ -148,6 +187,12 @@ eco-timing: finish
 	EGR_TIMED=$(START) EGR_TIMED_NAME=start $(PNR_SCRIPT) -log $(B)/logs/timing_start.log eco/share/final_timing.tcl > /dev/null
 	EGR_TIMED=$(B) EGR_TIMED_NAME=final $(PNR_SCRIPT) -log $(B)/logs/timing_final.log eco/share/final_timing.tcl > /dev/null
 	grep -h "^slow:\|^fast:\|^pick:" $(B)/logs/timing_start.log $(B)/logs/timing_final.log
+
+# hold of scan_en to the hclk registers and clock gates in shift mode on the final layout, at both corners
+.PHONY: shift-hold
+shift-hold: finish
+	EGR_TIMED=$(B) $(PNR_SCRIPT) -log $(B)/logs/shift_hold.log eco/ahb/shift_hold.tcl > /dev/null
+	grep -h "^shift hold" $(B)/logs/shift_hold.log
 
 # the patched netlist, with its scan chains held in functional mode, against the synthesized netlist of the
 # changed RTL, which equiv-synth proves equal to that RTL
@@ -169,17 +214,16 @@ equiv-netlists-run:
 equiv-netlists-bad-run:
 	$(call EQUIVALENCE_NETLISTS_BAD,$(EQ_DIR),$(EQ_REF),$(EQ_NET),$(EQ_PORTS),$(EQ_CONSTANTS))
 
-# The change's bench cases pass on its RTL, and fail on the release 1.0 RTL with the same bench, which the
-# start revision's patches and the bench patch alone give.
-SHARE_CASES = share_after_last share_first_cycle
+# The change's bench cases pass on its RTL, and fail on the start revision's RTL with the same bench, which
+# the start revision's patches and the change's bench patch alone give.
 BEFORE = $(B)/src_before
-.PHONY: share-cases
-share-cases: src
+.PHONY: change-cases
+change-cases: src
 	rm -rf $(BEFORE) && mkdir -p $(BEFORE) && cp -r rtl tb model $(BEFORE) \
 	  $(foreach patch,$(BEFORE_PATCHES),&& patch -p1 -s --forward --no-backup-if-mismatch -d $(BEFORE) < $(patch))
 	status=0; \
-	python3 scripts/bench_cases.py $(SHARE_CASES) --design $(DESIGN) --cells $(CELL_MODELS) --work $(B)/cases || status=1; \
-	python3 scripts/bench_cases.py $(SHARE_CASES) --design $(DESIGN) --cells $(CELL_MODELS) --work $(B)/cases_before \
+	python3 scripts/bench_cases.py $(CHANGE_CASES) --design $(DESIGN) --cells $(CELL_MODELS) --work $(B)/cases || status=1; \
+	python3 scripts/bench_cases.py $(CHANGE_CASES) --design $(DESIGN) --cells $(CELL_MODELS) --work $(B)/cases_before \
 	  --sources $(BEFORE) --expect-fail || status=1; \
 	exit $$status
 endif
@@ -275,9 +319,9 @@ congestion-picture: groute
 	  --lef $(ASAP7_LEF)/fakeregfile_128x64.lef --lef $(ASAP7_LEF)/fakeram7_256x32.lef --settings flow/settings.tcl --revision $(REV)
 	convert $(B)/4_groute_congestion.ppm $(B)/4_groute_congestion.png
 
-# the pfc layout against the base's routed layout, and the same for the change on both
+# the pfc layout against the base's routed layout, and the same for each change on both
 revision-match: finish
-	python3 scripts/revision_match.py $(if $(START_REV),build/egr_share,build/egr)/6_final.def $(B)/6_final.def
+	python3 scripts/revision_match.py $(MATCH_BASE)/6_final.def $(B)/6_final.def
 
 bench: $(SOURCES)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
