@@ -252,7 +252,8 @@ else
 CHECK_STAGE = finish
 CHECK_DEF = $(B)/6_final.def
 CHECK_NETLIST = $(B)/6_final.v
-BUMPS = $(START)/bumps.toml
+# the bump map of the floorplan that every change keeps
+BUMPS = $(if $(findstring pfc,$(REV)),build/egr_pfc,build/egr)/bumps.toml
 endif
 
 check-floorplan: $(CHECK_STAGE)
