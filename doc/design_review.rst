@@ -297,7 +297,7 @@ column names the bench case or run that covers each finding.
 Findings on the landed base
 ===========================
 
-These findings came from reading the signed-off base and the signed-off ``pfc`` revision.
+These findings came from reading the signed-off base and ``pfc`` revisions and from running cases on them.
 
 .. list-table::
    :header-rows: 1
@@ -338,6 +338,26 @@ These findings came from reading the signed-off base and the signed-off ``pfc`` 
        revision now fills 50.70%: still over 50%, listed as open.
      - run records A1, A2 and A3 (synthesis, placement and global route of each attempt), P5 (the
        build) and F12 (its sign-off)
+   * - L5
+     - STATUS read at ``hclk`` edge H0, ``ra_req`` at H1, ``rst_n`` falling about 2.5 ns after H1. The
+       core executes the access at A+1 and its reset clears ``ra_ack`` at A+2, and at H5 the slave sees
+       the acknowledge and the core reset on the same edge. It took the acknowledge and ended the
+       transfer with OKAY after 5 wait states, although a transfer at H6 already got ERROR. A CONFIG write
+       that ended so read 64 after the reset.
+     - medium
+     - Release 1.2: the slave completes on the acknowledge only while it does not see the core reset,
+       so such a transfer ends with ERROR (*Conway-EGR specification*, section Release 1.2).
+     - bench case ``ahb_reset_wait``, failing on the release 1.1 sources and passing on 1.2 in each
+       revision (``make REV=ahb change-cases``, in CI and in the sign-off bench)
+   * - L6
+     - In ``shift``, ``scan_en`` had input delays against ``clk`` only, and the handshake's hold false
+       path from ``clk`` to ``hclk`` removed the hold check of its paths to the scan enables of chain 15
+       and the test enables of the ``hclk`` clock gates. ``func`` holds ``scan_en`` at 0, so no mode
+       checked that hold, in the constraints or in the views.
+     - medium
+     - A minimum input delay of 0 against ``hclk`` on ``scan_en`` in ``shift``, so those paths are held
+       from the ``hclk`` edge.
+     - ``shift`` hold at SS, TT and FF in the sign-off of release 1.2 and in its views
 
 
 Third review, release 1.1
@@ -389,7 +409,7 @@ was fixed. The last column names the bench case or run that covers each finding.
        second bench case builds this one, and the pipeline model runs with ``CANDIDATE_NOW``, which also
        sets ``SHARE_FROM_FIRST_CYCLE``.
      - bench cases ``share_after_last`` and ``share_first_cycle``, both failing on the 1.0 RTL and
-       passing on 1.1 in each revision (``make REV=share share-cases``, in CI); pipeline model run
+       passing on 1.1 in each revision (``make REV=share change-cases``, in CI); pipeline model run
    * - E4
      - One ``share`` patch applied after the ``pfc`` patch is rejected, because the ``pfc`` patch rewrote
        the candidate register's line and renamed the second-head terms.

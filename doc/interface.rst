@@ -361,7 +361,7 @@ Responses
    * - core reset high (as the slave sees it) at the address phase
      - ERROR, two cycles
      - none
-   * - core reset rises while the transfer waits
+   * - core reset rises (as the slave sees it) while the transfer waits
      - ERROR after wait states
      - undone by the reset, except that a GROUP write may have been done
    * - any other
@@ -406,7 +406,8 @@ may be one edge later when ``rst_n`` changes close to an edge.
 
 A packet whose last end cell is at the ``cout`` pins by cycle A+1 is released in cycle A+3. Later packets
 are dropped, and their handles are never released. Cells and releases sampled up to edge A+3 are real. A
-transfer waiting when the reset starts ends with ERROR, and the next transfer is executed exactly once.
+transfer still in its wait states when the slave sees the reset ends with ERROR, also where the slave
+sees the core's acknowledge on the same ``hclk`` edge, and the next transfer is executed exactly once.
 After the reset, BAD_TAG_COUNT and ERRORS.BAD_TAG can already record returns of reads issued before it.
 
 In ``pfc``, a core reset also ends every pause and clears CLASS_MAP and the ``pfc`` counters, so traffic

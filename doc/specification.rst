@@ -634,8 +634,11 @@ enable and gets its own buffer tree.
 
 The ``shift`` constraints time ``scan_en`` as an input against ``clk`` at that 4 ns budget, so its tree
 is timed at 100 MHz, and both the scan and the data input of every flip-flop are timed in that mode. Its
-paths to the ``hclk`` registers are a crossing, which one shift period bounds, because the crossing
-bound of the register handshake (one core period) would leave nothing of the 4 ns budget. The
+paths to the ``hclk`` registers (the scan enables of chain 15 and the test enables of the ``hclk`` clock
+gates) are a crossing, which one shift period bounds, because the crossing bound of the register
+handshake (one core period) would leave nothing of the 4 ns budget. The handshake's hold false path
+from ``clk`` to ``hclk`` also removes their hold check, so ``scan_en`` has a minimum input delay of 0
+against ``hclk`` as well, and their hold is checked from the ``hclk`` edge. The
 ``func`` constraints hold ``scan_en`` at 0 by case analysis. Holding it in both modes had left the tree
 untimed, and a slew miss on it was first seen at sign-off. The flow's electrical repairs therefore read
 the slew and capacitance limits with ``scan_en`` free, and sign-off checks setup, hold and slew of
@@ -649,9 +652,10 @@ settings of commit 8eae5fd, which name both resets. The outline of section Size 
 it: die 209.52 x 104.76 um, core 207.36 x 102.60 um, long side west to east. A later change to the base
 RTL needs a reason from a report, a review finding or a failing test, and enters the design review table.
 
-Review finding R13e is a known weakness of the frozen RTL and of release 1.0. Release 1.1 fixes it by a
-change made on the routed layouts, with the frozen RTL and scripts kept as they are (section Release
-1.1).
+Review finding R13e is a known weakness of the frozen RTL and of release 1.0, and finding L5 (an AHB
+transfer caught by a core reset as it is acknowledged) of releases 1.0 and 1.1. Releases 1.1 and 1.2 fix
+them by changes made on the routed layouts, with the frozen RTL and scripts kept as they are (sections
+Release 1.1 and Release 1.2).
 
 The pfc revision
 ================
@@ -917,7 +921,7 @@ Tests. Two bench cases count the reads of cell 0. ``share_after_last`` builds th
 candidates in the cycle after the previous packet's last read, with one port still holding a credit.
 ``share_first_cycle`` opens two copies one cycle apart on idle ports, one with credits and one without.
 Each port without a credit gets it back within ``SHARE_WAIT``, so cell 0 must be read once. Both cases
-fail on the 1.0 RTL and pass on 1.1 in each revision (``make share-cases``).
+fail on the 1.0 RTL and pass on 1.1 in each revision (``make REV=share change-cases``).
 
 
 Sign-off. Sign-off judges each changed layout with the locked limits, with pins, pin order, outline,
@@ -928,3 +932,43 @@ leaves undecided the five registers of the pause expiry count: the layout keeps 
 release 1.0 synthesis, and the new synthesis builds it anew. The project's equivalence checker proves the
 two netlists equal (``make REV=pfc_share equiv-final``), but only a sign-off pass releases a layout, so
 the ``pfc`` revision's release stays 1.0 and the item stays open.
+
+Release 1.2
+===========
+
+Release 1.2 is one change, named ``ahb``, made in both revisions on the routed layouts that carry the
+change ``share``: release 1.1 of the base, and the ``pfc`` layout of section Release 1.1. Both revisions
+of release 1.2 therefore hold the lockstep term of release 1.1 (review finding R13e).
+
+Slave. A transfer in its wait states completes on the synchronized acknowledge only while the
+synchronized core reset is low. Where both are first seen on the same ``hclk`` edge, the core has done
+the access after the reset began, and the reset undoes it, so the transfer ends with the two-cycle ERROR
+like any other transfer that the reset catches waiting (*Conway-EGR interface*, section Responses).
+Releases 1.0 and 1.1 took the acknowledge first and ended such a transfer with OKAY after 5 wait states,
+and a CONFIG write that ended so read its reset value afterwards (review finding L5). Read data is loaded
+only on completion, so a refused read drives no ``hrdata``.
+
+Sources. The change is a set of patches in ``eco/ahb``: one RTL patch of ``egr_ahb`` for both revisions
+and one bench patch for each. ``make REV=ahb`` and ``make REV=pfc_ahb`` apply them after the patches of
+the revision that they start from.
+
+Layout. The stages are those of section Release 1.1, with the change's own patch stage. On the start
+layout's final database, one NAND2 placed beside the acknowledge register gates the acknowledge with the
+inverted core reset, and one inverter gives the gated signal in true polarity. Every gate that read the
+acknowledge reads the gated signal instead, except the gates that feed only the quiet count, whose update
+the change leaves alone. The launch term already requires the core reset low, so the gate does not
+change it. No register, scan chain or clock sink changes.
+
+Tests. The bench case ``ahb_reset_wait`` lets ``rst_n`` fall 0.15 to 12 ns after the address phase of a
+STATUS read, a CONFIG write and a GROUP write, in steps of 300 ps and a second pass 150 ps apart, 240
+points in all. A transfer still in its wait states at the first ``hclk`` edge on which the slave refuses
+transfers for the reset must end with ERROR. The bench finds that edge at the pins: a point that ended
+with OKAY is repeated one common period of the two clocks later, with a read of ID whose address phase
+falls on the edge of the OKAY, and that read must be taken. After the reset, CONFIG must read 64 and a
+written GROUP word its new value after an OKAY. The case fails on 15 of the 240 points on the sources of
+release 1.1 in each revision and passes on 1.2 (``make REV=ahb change-cases``, ``REV=pfc_ahb`` alike),
+and it runs in the sign-off bench after the ``core_reset`` test.
+
+Constraints. The ``shift`` constraints check hold from ``scan_en`` to the ``hclk`` registers (section
+Scan). Release 1.1 and earlier had no hold check on those paths in any mode, and their views carry the
+same gap.
