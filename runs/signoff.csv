@@ -16,6 +16,23 @@ egr,setup_slack_ns,0.03216
 egr,synth_cells,45565
 egr,timed_endpoints,74923
 egr,wire_length_um,611853
+egr_ahb,bench_cells_out_per_kcycle,996
+egr_ahb,bench_multicast_reads_per_kcell,125
+egr_ahb,bench_reads_per_kcycle,1000
+egr_ahb,bench_return_to_out_cycles,5
+egr_ahb,cell_area_um2,9915.83
+egr_ahb,core_area_um2,21275.1
+egr_ahb,die_area_um2,21949.3
+egr_ahb,excepted_endpoints,30318
+egr_ahb,exceptions,14
+egr_ahb,hold_slack_ns,0.007941
+egr_ahb,max_delays_ns,15.706
+egr_ahb,period_ns,0.853
+egr_ahb,power_mw,132.465
+egr_ahb,setup_slack_ns,0.032175
+egr_ahb,synth_cells,45198
+egr_ahb,timed_endpoints,74883
+egr_ahb,wire_length_um,612163
 egr_pfc,bench_cells_out_per_kcycle,1000
 egr_pfc,bench_multicast_reads_per_kcell,125
 egr_pfc,bench_pfc_fifth_pair_cells_per_kcycle,96
