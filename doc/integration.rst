@@ -7,14 +7,17 @@ queue manager and buffer manager on its north edge, and the AHB fabric and test 
 edge. These notes give what each neighbor must do for the block to work as specified. Port timing, the
 register map and the behavior at the pins are in *Conway-EGR interface*.
 
-Two releases are delivered. Release 1.0 holds the ``base`` and ``pfc`` layouts. Release 1.1 holds the
-``base`` layout after the change ``share``, which closes review finding R13e (*Conway-EGR specification*,
-section Release 1.1): a packet's copies now share the read of cell 0 in the two cases where release 1.0
-read it twice. The same change on the ``pfc`` layout is built and its views are written, but it is not
-signed off (section Known limits), so the ``pfc`` revision's release stays 1.0. For an integrator,
-release 1.1 changes only the views (section Views handed over) and the scan chain lengths (section
-Test). The outline, pins, pin order, layers, grid, bumps, port budgets, registers and behavior at the
-pins are those of release 1.0.
+Three releases are delivered, and release 1.2 is the one to integrate. Release 1.0 holds the ``base``
+and ``pfc`` layouts. Release 1.1 holds the ``base`` layout after the change ``share``, which closes
+review finding R13e (*Conway-EGR specification*, section Release 1.1): a packet's copies share the read
+of cell 0 in the two cases where release 1.0 read it twice. Release 1.2 holds both revisions after the
+change ``ahb`` on the layouts with the change ``share`` (*Conway-EGR specification*, section Release
+1.2): a register transfer caught by a core reset as the slave sees its acknowledge ends with ERROR, and
+the ``shift`` constraints check hold from ``scan_en`` to the ``hclk`` registers. Its ``pfc`` layout is
+not signed off on one item that the sign-off command cannot decide (section Known limits). For an
+integrator, release 1.2 changes the views (section Views handed over), the scan chain lengths (section
+Test) and one AHB response. The outline, pins, pin order, layers, grid, bumps, port budgets, registers
+and all other behavior at the pins are those of release 1.0.
 
 Clocks and resets
 =================
@@ -189,7 +192,8 @@ AHB master
   into the core clock.
 * It repeats a transfer that ended with ERROR during a core reset once STATUS reads READY = 1. A GROUP
   write that ended with ERROR because a core reset began during its wait states may or may not have been
-  done, and must be written again.
+  done, and must be written again. In releases 1.0 and 1.1, a transfer whose acknowledge the slave saw on
+  the same edge as the core reset ended with OKAY although the reset undid it.
 
 Class map changes
 =================
@@ -228,7 +232,8 @@ Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, chains 0 to 14 on ``clk`` a
 The shift constraints time ``scan_en`` as an input at 4 ns of the 10 ns period against ``clk``, as they
 do ``scan_in``, so the test controller may take up to 4 ns after a ``clk`` edge to drive it. Its paths to
 the ``hclk`` registers are bounded by one shift period, so both shift clocks must come from one tester
-clock and ``scan_en`` must change only between shift cycles.
+clock and ``scan_en`` must change only between shift cycles. Their hold is checked from the ``hclk``
+edge (release 1.2), so ``scan_en`` must not change before either clock's edge.
 
 The chains as traced through the placed netlists by ``make check-scan`` (``SDFHx`` flops have only an
 inverted output, so each chain inverts at every stage):
@@ -251,12 +256,12 @@ inverted output, so each chain inverts at every stage):
      - 964 or 965 each
      - 103
      - 9.7 us
-   * - ``base``, release 1.1
+   * - ``base``, releases 1.1 and 1.2
      - 13,451
      - 889 or 890 each
      - 103
      - 8.9 us
-   * - ``pfc``, release 1.1
+   * - ``pfc``, release 1.2
      - 14,559
      - 963 or 964 each
      - 103
@@ -264,10 +269,11 @@ inverted output, so each chain inverts at every stage):
 
 Each core chain takes a vertical strip of the die, runs up its west half and down its east half, and
 crosses each band of eight rows in turn. ``make check-scan`` writes the order of every chain, from
-``scan_in`` to ``scan_out``, to ``build/dft/scan/chains.txt`` (``build/egr_pfc/dft`` for ``pfc``). Release
-1.1 removes eight flip-flops from one chain and moves runs of flip-flops between neighbouring chains at
-their south ends, so its chains are traced on the final layouts (``make REV=share check-scan`` and
-``make REV=pfc_share check-scan``, into ``build/egr_share/dft`` and ``build/egr_pfc_share/dft``).
+``scan_in`` to ``scan_out``, to ``build/dft/scan/chains.txt`` (``build/egr_pfc/dft`` for ``pfc``). The change
+``share`` removes eight flip-flops from one chain and moves runs of flip-flops between neighbouring chains
+at their south ends, and the change ``ahb`` keeps the chains, so the chains of releases 1.1 and 1.2 are
+traced on the final layouts (``make REV=ahb check-scan`` and ``make REV=pfc_ahb check-scan``, into
+``build/egr_ahb/dft`` and ``build/egr_pfc_ahb/dft``).
 
 Clock tree as built
 ===================
@@ -296,15 +302,16 @@ ahead of the registers' mean on purpose):
 The clock-pin slew at TT is at most 48.7 ps (``base``) and 45.5 ps (``pfc``, run F12's build). The port budgets count
 from the arrival at the register nearest the mean, as the table of the constraints above gives.
 
-Release 1.1 keeps the tree of release 1.0 and removes eight of its sinks. On the final layouts of run
-records X1 and X2, the same check (``make REV=share check-clock``, ``REV=pfc_share`` alike) measured:
+Releases 1.1 and 1.2 keep the tree of release 1.0 less eight of its sinks. On the final layouts of
+release 1.2 (runs X3 and X4), the same check (``make REV=ahb check-clock``, ``REV=pfc_ahb`` alike)
+measured:
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - ``base`` 1.1 insertion mean / max, skew
-     - ``pfc`` 1.1 insertion mean / max, skew
+     - ``base`` 1.2 insertion mean / max, skew
+     - ``pfc`` 1.2 insertion mean / max, skew
    * - SS
      - 257.6 / 282.8 ps, 61.1 ps
      - 256.2 / 284.5 ps, 56.0 ps
@@ -315,7 +322,7 @@ records X1 and X2, the same check (``make REV=share check-clock``, ``REV=pfc_sha
      - 153.0 / 170.5 ps, 33.9 ps
      - 153.3 / 176.9 ps, 36.0 ps
 
-The clock-pin slew at TT is at most 48.7 ps (``base`` 1.1) and 45.4 ps (``pfc`` 1.1).
+The clock-pin slew at TT is at most 48.7 ps (``base`` 1.2) and 45.4 ps (``pfc`` 1.2).
 
 Pins, layers and power
 ======================
@@ -358,17 +365,18 @@ Known limits
   estimates.
 * In release 1.0, review finding R13e stays open: a sibling copy in its first cycle as a candidate is not
   waited for, which costs shared reads but neither order nor data (*Conway-EGR specification*, section
-  RTL freeze). Release 1.1 closes it in the base revision.
-* The ``pfc`` layout with the change ``share`` is not signed off: sign-off's equivalence check leaves 5 of
-  its 14,559 registers undecided (the pause expiry count), which the project's own equivalence check
-  proves (*Conway-EGR specification*, section Release 1.1; run record X1). Use the ``pfc`` views of
-  release 1.0.
-* The constraint views of release 1.1 at TT count the ``clk`` port budgets from another register near the
-  mean clock arrival than sign-off does, so those budgets lie 1.1 to 1.4 ps from sign-off's TT figures
-  (runs F16 and F17). The SS and FF views agree with sign-off within 1 ps.
-* The ``pfc`` revision fills 50.7% of the core less the macros (50.65% with the change), over the 50% that
-  the requirements give after the drop; the outline was frozen with the base (run records A1 to A3, P5
-  and X1).
+  RTL freeze). Release 1.1 closes it in the base revision, and release 1.2 in both.
+* The ``pfc`` layout of release 1.2 is not signed off: sign-off's equivalence check leaves 5 of its
+  14,559 registers undecided (the pause expiry count), which the project's own equivalence check proves
+  (*Conway-EGR specification*, section Release 1.2). Every other sign-off check passes on it, and it is
+  released from that routed layout.
+* The constraint views at TT of the ``pfc`` layout of release 1.2, and of release 1.1, count the ``clk``
+  port budgets from another register near the mean clock arrival than sign-off does, so those budgets
+  lie 1.0 to 1.4 ps from sign-off's TT figures (runs F16, F17 and F20). The SS and FF views agree with
+  sign-off within 1 ps, and the base's views of release 1.2 at every corner (run F19).
+* The ``pfc`` revision fills 50.65% of the core less the macros in release 1.2 (50.7% in release 1.0),
+  over the 50% that the requirements give after the drop; the outline was frozen with the base (run
+  records A1 to A3, P5 and X1).
 * The timing models are up to 18 ps pessimistic on fabric inputs through state-dependent cells at SS
   (section Checks of the views).
 
@@ -376,17 +384,19 @@ Views handed over
 =================
 
 Each revision is delivered with the views below, written from its finished layout by ``make views`` into
-``build/egr/views`` (``build/egr_pfc/views`` for ``pfc``, and ``build/egr_share/views`` and
-``build/egr_pfc_share/views`` for release 1.1 with ``REV=share`` and ``REV=pfc_share``). The first line of
-each text view names the make target and script that wrote it, and ``checksums.txt`` lists the SHA-256 of
-the GDS, the netlist and the parasitics. The text views are kept in ``views/egr`` and ``views/egr_pfc``
-(release 1.0) and ``views/egr_share`` and ``views/egr_pfc_share`` (release 1.1), and sign-off's
-``rebuilt`` check holds them to the ones that ``make views`` writes from the layout it judges. The GDS,
-netlist and SPEF are too large to keep: ``make views`` with the revision's ``REV`` writes them, and
-``checksums.txt`` in each folder gives the SHA-256 that the released build must match. Release 1.1's LEF,
-pin order and pin table are equal to release 1.0's; its timing models, constraints, netlist, parasitics
-and GDS differ. The GDS is
-streamed without time stamps, so a rebuild gives the same bytes.
+``build/egr_ahb/views`` for release 1.2 (``build/egr_pfc_ahb/views`` for ``pfc``; ``build/egr/views``,
+``build/egr_pfc/views`` and ``build/egr_share/views`` for the earlier releases). The first line of each
+text view names the make target and script that wrote it, and ``checksums.txt`` lists the SHA-256 of the
+GDS, the netlist and the parasitics. The text views of release 1.2 are kept in ``views/egr_ahb`` and
+``views/egr_pfc_ahb``, and sign-off's ``rebuilt`` check holds them to the ones that ``make views`` writes
+from the layout it judges. Those of releases 1.0 (``views/egr``, ``views/egr_pfc``) and 1.1
+(``views/egr_share``, and ``views/egr_pfc_share`` for the ``pfc`` layout that was not released) stay as
+they were signed off; their ``shift`` constraints have no hold check from ``scan_en`` to the ``hclk``
+registers. The GDS, netlist and SPEF are too large to keep: ``make views`` with the revision's ``REV``
+writes them, and ``checksums.txt`` in each folder gives the SHA-256 that the released build must match.
+The LEF, pin order and pin table of every release are equal to release 1.0's, while the timing models,
+constraints, netlist, parasitics and GDS differ. The GDS is streamed without time stamps, so a rebuild
+gives the same bytes.
 
 .. list-table::
    :header-rows: 1

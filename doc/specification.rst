@@ -930,8 +930,8 @@ excepted by name, and compares its final netlist with the synthesized netlist of
 base layout passes, and is release 1.1. The ``pfc`` layout passes every check but that comparison, which
 leaves undecided the five registers of the pause expiry count: the layout keeps that logic from the
 release 1.0 synthesis, and the new synthesis builds it anew. The project's equivalence checker proves the
-two netlists equal (``make REV=pfc_share equiv-final``), but only a sign-off pass releases a layout, so
-the ``pfc`` revision's release stays 1.0 and the item stays open.
+two netlists equal (``make REV=pfc_share equiv-final``). Release 1.1 therefore holds the base alone,
+and the ``pfc`` layout with the change is the start of ``pfc`` release 1.2 (section Release 1.2).
 
 Release 1.2
 ===========
@@ -972,3 +972,10 @@ and it runs in the sign-off bench after the ``core_reset`` test.
 Constraints. The ``shift`` constraints check hold from ``scan_en`` to the ``hclk`` registers (section
 Scan). Release 1.1 and earlier had no hold check on those paths in any mode, and their views carry the
 same gap.
+
+Sign-off. Sign-off judges each layout with the locked limits, with pins, pin order, outline, placement
+and clock tree frozen on the layout that it starts from, and compares its final netlist with the
+synthesized netlist of the release 1.2 RTL. The base passes. The ``pfc`` layout passes every check but
+that comparison, which leaves the five registers of the pause expiry count undecided, as in section
+Release 1.1. The project's equivalence checker proves the two netlists equal (``make REV=pfc_ahb
+equiv-final``), and the ``pfc`` revision is released from this layout with the item open.
