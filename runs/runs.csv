@@ -38,3 +38,7 @@ F15,share 88ac33c,sign-off,48,,32.2,0,8.0,0,0,9916,"make REV=share signoff SIGNO
 F16,pfc_share 843ed54,sign-off,48,49923,15.3,0,6.1,0,0,10854,"make REV=pfc_share signoff SIGNOFF_ARGS=--record on the X2 layout: SIGNOFF FAIL egr_pfc_share, 29 passed, equiv failed on 5 undecided registers (the pause expiry count; tool row in signoff/pending, make equiv-final stands in); frozen 36 added, 28 removed, 6 resized, 0 moved; own checks: utilization 50.65 % and the TT constraint views fail (pending)"
 F17,share e3a2e32,sign-off,48,45055,32.2,0,8.0,0,0,9916,"release run R3 from a clean clone of e3a2e32: make REV=share signoff SIGNOFF_ARGS=--release; SIGNOFF PASS egr_share (30 passed, frozen 26 added, 17 removed, 1 resized, 0 moved; views rebuilt equal; record met; lock not applicable outside the project's folder); own checks pass but the TT constraint views (1.2 to 1.4 ps from sign-off, pending)"
 F18,pfc_share e3a2e32,sign-off,48,49923,15.3,0,6.1,0,0,10854,"release run R3: make REV=pfc_share signoff SIGNOFF_ARGS=--release; SIGNOFF FAIL egr_pfc_share, 29 passed, equiv open (tool row: 5 undecided expiry-count registers), which the release bars do not admit; figures as F16, record met; the pfc release stays 1.0"
+X3,ahb 25dcc7a on the layout of share,eco,48,45046,24.2,0,8.6,0,0,,"change ahb on the routed base of release 1.1 (run record X3): one NAND2 and one inverter added beside the acknowledge register, 5 readers moved, 0 start cells changed; 5 nets routed again, overflow 0, router 0 violations; no repair needed; equiv-final equivalent, bad case not equivalent"
+X4,pfc_ahb 25dcc7a on the layout of pfc_share,eco,48,,5.3,0,7.5,0,0,,"change ahb on the routed pfc layout with the change share (run record X3): the same two cells, 7 readers moved; 5 nets routed again, overflow 0, router 0 violations; no repair needed; equiv-final equivalent, bad case not equivalent"
+F19,ahb 25dcc7a,sign-off,48,45046,32.2,0,7.9,0,0,9916,"make REV=ahb signoff SIGNOFF_ARGS=--record on the X3 layout: SIGNOFF PASS egr_ahb (30 passed, lock among them; frozen 2 added, 0 removed, 0 resized, 0 moved, 13 nets rerouted); shift hold of scan_en at the hclk registers now checked; coverage 99.13 / 98.49 %; own checks pass (floorplan after commit 7796197), TT constraint views agree"
+F20,pfc_ahb 25dcc7a,sign-off,48,50445,15.3,0,6.1,0,0,10854,"make REV=pfc_ahb signoff SIGNOFF_ARGS=--record on the X4 layout: SIGNOFF OPEN egr_pfc_ahb, 29 passed, equiv open on its tool row (5 undecided expiry-count registers; equiv-final stands in); frozen 2 added, 0 removed, 0 resized, 0 moved, 8 nets rerouted; own checks pass but the utilization read from the new synthesis (50.84 %, pending) and the TT constraint views (10 and 9 of 23 port slacks 1.0 to 1.1 ps off, pending); logic_cells is the new synthesis, the layout keeps the 1.0 gates"

@@ -55,6 +55,28 @@ egr_pfc,setup_slack_ns,0.014829
 egr_pfc,synth_cells,50130
 egr_pfc,timed_endpoints,80637
 egr_pfc,wire_length_um,671835
+egr_pfc_ahb,bench_cells_out_per_kcycle,1000
+egr_pfc_ahb,bench_multicast_reads_per_kcell,125
+egr_pfc_ahb,bench_pfc_fifth_pair_cells_per_kcycle,96
+egr_pfc_ahb,bench_pfc_lossless_cells_per_kcycle,711
+egr_pfc_ahb,bench_pfc_pause_q1_cycles,18
+egr_pfc_ahb,bench_pfc_pause_q2_cycles,30
+egr_pfc_ahb,bench_pfc_paused_min_port_cells_per_kcycle,82
+egr_pfc_ahb,bench_reads_per_kcycle,1000
+egr_pfc_ahb,bench_return_to_out_cycles,5
+egr_pfc_ahb,cell_area_um2,10854.2
+egr_pfc_ahb,core_area_um2,21275.1
+egr_pfc_ahb,die_area_um2,21949.3
+egr_pfc_ahb,excepted_endpoints,32647
+egr_pfc_ahb,exceptions,14
+egr_pfc_ahb,hold_slack_ns,0.006099
+egr_pfc_ahb,max_delays_ns,15.706
+egr_pfc_ahb,period_ns,0.853
+egr_pfc_ahb,power_mw,132.615
+egr_pfc_ahb,setup_slack_ns,0.015323
+egr_pfc_ahb,synth_cells,50665
+egr_pfc_ahb,timed_endpoints,80597
+egr_pfc_ahb,wire_length_um,672082
 egr_pfc_share,bench_cells_out_per_kcycle,1000
 egr_pfc_share,bench_multicast_reads_per_kcell,125
 egr_pfc_share,bench_pfc_fifth_pair_cells_per_kcycle,96
