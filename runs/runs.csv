@@ -42,3 +42,4 @@ X3,ahb 25dcc7a on the layout of share,eco,48,45046,24.2,0,8.6,0,0,,"change ahb o
 X4,pfc_ahb 25dcc7a on the layout of pfc_share,eco,48,,5.3,0,7.5,0,0,,"change ahb on the routed pfc layout with the change share (run record X3): the same two cells, 7 readers moved; 5 nets routed again, overflow 0, router 0 violations; no repair needed; equiv-final equivalent, bad case not equivalent"
 F19,ahb 25dcc7a,sign-off,48,45046,32.2,0,7.9,0,0,9916,"make REV=ahb signoff SIGNOFF_ARGS=--record on the X3 layout: SIGNOFF PASS egr_ahb (30 passed, lock among them; frozen 2 added, 0 removed, 0 resized, 0 moved, 13 nets rerouted); shift hold of scan_en at the hclk registers now checked; coverage 99.13 / 98.49 %; own checks pass (floorplan after commit 7796197), TT constraint views agree"
 F20,pfc_ahb 25dcc7a,sign-off,48,50445,15.3,0,6.1,0,0,10854,"make REV=pfc_ahb signoff SIGNOFF_ARGS=--record on the X4 layout: SIGNOFF OPEN egr_pfc_ahb, 29 passed, equiv open on its tool row (5 undecided expiry-count registers; equiv-final stands in); frozen 2 added, 0 removed, 0 resized, 0 moved, 8 nets rerouted; own checks pass but the utilization read from the new synthesis (50.84 %, pending) and the TT constraint views (10 and 9 of 23 port slacks 1.0 to 1.1 ps off, pending); logic_cells is the new synthesis, the layout keeps the 1.0 gates"
+F21,ahb 712622c (built at fda4bed),sign-off,48,45046,32.2,0,7.9,0,0,9916,"release run R4 from a clean clone: all six layouts byte for byte as the working builds; make REV=ahb signoff SIGNOFF_ARGS=--release: SIGNOFF PASS egr_ahb (31 passed, lock and record among them); own checks not awaited in the clone (run on the same layouts after F19)"
